@@ -293,9 +293,11 @@ the specification.
        1,384 ps against its 810 ps budget, and ``miss_ready`` at 850 ps
        against 700 ps.
      - High
-     - Open. The top needs to derive both from registers, for example from
-       a count of the write-through entries that the banks hold, which takes
-       a registered push indication from the banks.
+     - The NoC request stage takes a WRITE header without ``wt_valid``,
+       since the header and its data are pushed at the same edge and leave
+       in order; ``miss_ready`` comes from the skid register and ``wt_ready``
+       from the lookup's output registers. An assertion in the stage checks
+       that every bank holds the data when a WRITE header is taken.
      - ``flat-timing`` (own check)
    * - I4
      - Two B0 hooks did not survive the flow. The floorplan stage removed

@@ -902,7 +902,10 @@ an entry. The actions are:
 
 The write-through buffer holds 8 entries. ``wt_valid``, ``wt_data`` and
 ``wt_byte_mask`` show its head, and a transfer with ``wt_ready`` pops it. The
-NoC request stage sends a WRITE only when all four banks show ``wt_valid``,
-pops all four at once, and places bank k's data and mask at
+NoC request stage takes a WRITE header without looking at ``wt_valid``: the
+header enters the lookup's order queue at the same edge 4 at which its data
+enters every bank's buffer, and both leave in order, so the data of a WRITE
+header at the stage is always at the head of all four buffers (an assertion in
+the stage checks it in every simulation). The stage pops all four at once, and places bank k's data and mask at
 ``noc_req_data[256k+255:256k]`` and ``noc_req_byte_mask[32k+31:32k]``. A READ
 leaves without popping.

@@ -405,8 +405,11 @@ moire_l1d own   14,790    2,235      0             0              2,235        s
 ==============  ========  =========  ============  =============  ===========  ============  ================
 
 Areas are in um², and every figure of this table is an estimate. Both
-partitions synthesized larger than the estimate (section 11), so the flow
-sizes each outline from its synthesized area instead. Synthesis buffers are
+partitions synthesized larger than the estimate (section 11), so each
+outline is sized from its synthesized area instead. The areas were frozen
+with the RTL, at 27,415 um² for the bank and 10,978 um² for the lookup, from
+the synthesis before the bank's slots were gated in groups of neighbouring
+bits (section 11), which added about 100 clock gates. Synthesis buffers are
 left out, because placement rebuffers, flops count at the area of their scan
 twins, 2% spares are added, and the macros are counted at their LEF size. The
 bank height is chosen so that the die comes out at 2:1, and the lookup spans
@@ -537,6 +540,15 @@ registers of the partitions are checked for skew by sign-off. ``ring_clk``
 enters on the west edge and serves only the ring stages in the north strip and
 at the lookup's north end.
 
+Nearly every register of a bank sits in a store, fill or write-through buffer
+slot, and the bits of a slot follow their pins along the whole edge of the
+bank. With one clock gate a slot, each gated subtree spanned the bank, and the
+first tree of the bank with evenly spread pins left 177 ps between slots and
+needed 9,654 hold buffers (bank routing record, run 7). Each slot is
+therefore gated in eight groups of neighbouring bits (32 data bits and their
+4 byte mask bits), with one clock gate a group, so that every gated subtree
+stays within about a quarter of the bank's width.
+
 9.2 Power grid
 --------------
 
@@ -618,12 +630,19 @@ partition ``scan_`` (shift)       4.4 ns     4.4 ns     5.6 ns      4 ns at the 
 ================================  =========  =========  ==========  ===============================================
 
 The ``wt_ready`` and ``miss_ready`` budgets were set for a top that derives
-them from ``noc_req_ready`` in the same cycle. The top derives them instead
+them from ``noc_req_ready`` in the same cycle. The top derived them at first
 from the banks' ``wt_valid``, the lookup's ``miss_kind`` and the state of its
-own NoC request stage, not from ``noc_req_ready``. The project's flat timing
-of the placed levels (estimated wires, ideal clocks) has ``wt_ready`` arrive
-at 1,299 to 1,384 ps against the 810 ps budget and ``miss_ready`` at 850 ps
-against 700 ps, so the loop misses its budgets and stays an open item.
+own NoC request stage, and the project's flat timing of the placed levels
+(estimated wires, ideal clocks) had ``wt_ready`` arrive at 1,299 to 1,384 ps
+against the 810 ps budget and ``miss_ready`` at 850 ps against 700 ps. The
+stage now takes nothing from ``wt_valid``: a WRITE header and its data are
+pushed at the same edge 4 (the header into the lookup's order queue, the data
+into every bank's write-through buffer) and leave in the same order, so a
+WRITE header at the stage always finds its data at the head of all four
+buffers. ``miss_ready`` then comes from the stage's skid register alone, and
+``wt_ready`` from the lookup's ``miss_valid`` and ``miss_kind`` registers and
+the skid register. An assertion in the stage checks in every simulation that
+all four banks show ``wt_valid`` whenever a WRITE header is taken.
 
 ===============================
 11. Implementation Rules
@@ -759,7 +778,8 @@ core_reset     Core reset alone in mid-traffic with 16 misses and translations o
 store_order    Stores behind pending misses and parked loads, and three stores to an untranslated page
                followed by a load of the first store's address
 victim         Hits to the victim line between its miss and its first fill beat
-wt_stall       A store stream against a stalling NoC. Prints the store rate as a figure
+wt_stall       A store stream against a stalling NoC, then requests queued behind a full request
+               stage, which must leave one a cycle once the NoC takes them. Prints the store rate
 ring           Every register, unknown addresses, forwarding, ring reset alone in mid-traffic, an access in
                the first ring cycle after reset, and accesses during a core reset
 partial        Partial stores followed by requests to the same line in the next slots

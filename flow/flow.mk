@@ -70,10 +70,9 @@ synth-$(2):
 	  mkdir -p $(BUILD)/$(1)/reports && \
 	  cp $$(call orfs_reports,$(1))/synth_stat.txt $(BUILD)/$(1)/reports/1_synth_stat.txt)
 
-# Both outlines follow from both levels' synthesized areas.
-floorplan-$(2): synth-bank synth-lookup
+floorplan-$(2): synth-$(2)
 	$$(call stage,$(1),floorplan, \
-	  $(BUILD)/$(1)/1_synth.odb $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/reports/1_synth_stat.txt) \
+	  $(BUILD)/$(1)/1_synth.odb \
 	  flow/scripts/load.tcl flow/scripts/floorplan.tcl flow/scripts/outline.tcl \
 	  flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl, \
 	  $(BUILD)/$(1)/2_floorplan.odb, \
@@ -130,7 +129,12 @@ $(eval $(call partition_rules,moire_lookup,lookup))
 # The thread count is part of each stage's stamp, so the stages from the clock
 # tree on take a count of their own. A run of these on more threads leaves the
 # earlier stages up to date.
+# The bank, the longest of the three runs, takes six threads, pinned here so
+# that a rebuild repeats it exactly.
 LAYOUT_THREADS ?= $(THREADS)
+LAYOUT_THREADS_moire_bank ?= 6
+layout_threads = $(or $(LAYOUT_THREADS_$(1)),$(LAYOUT_THREADS))
+openroad_layout = openroad -exit -no_splash -threads $(call layout_threads,$(1))
 OPENROAD_LAYOUT := openroad -exit -no_splash -threads $(LAYOUT_THREADS)
 
 # The bank's repair at global route left -86.6 ps at SS (bank routing record,
@@ -140,33 +144,33 @@ SETUP_FLOOR_moire_bank := -90.0
 
 define layout_rules
 
-.PHONY: cts-$(2) route-$(2) final-$(2) gds-$(2) views-$(2)
+.PHONY: cts-$(2) route-$(2) final-$(2) gds-$(2) views-$(2) cts-views-$(2)
 
 cts-$(2): place-$(2)
 	$$(call stage,$(1),cts, \
-	  $(BUILD)/$(1)/5_place.odb flow/scripts/corners.tcl flow/scripts/cts.tcl constraints/$(1).*.sdc, \
+	  $(BUILD)/$(1)/5_place.odb flow/scripts/corners.tcl flow/scripts/cts.tcl flow/scripts/leaf_balance.tcl constraints/$(1).*.sdc, \
 	  $(BUILD)/$(1)/6_cts.odb, \
 	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/5_place.odb SDC=constraints/$(1).flow.sdc \
-	  $(OPENROAD_LAYOUT) flow/scripts/cts.tcl)
+	  $(call openroad_layout,$(1)) flow/scripts/cts.tcl)
 
 route-$(2): cts-$(2)
 	$$(call stage,$(1),groute, \
 	  $(BUILD)/$(1)/6_cts.odb flow/scripts/corners.tcl flow/scripts/groute.tcl constraints/$(1).*.sdc, \
 	  $(BUILD)/$(1)/7_groute.odb, \
 	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/6_cts.odb SDC=constraints/$(1).flow.sdc \
-	  $(OPENROAD_LAYOUT) flow/scripts/groute.tcl)
+	  $(call openroad_layout,$(1)) flow/scripts/groute.tcl)
 	$$(call stage,$(1),route, \
 	  $(BUILD)/$(1)/7_groute.odb flow/scripts/corners.tcl flow/scripts/route.tcl constraints/$(1).*.sdc, \
 	  $(BUILD)/$(1)/7_route.odb, \
 	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_groute.odb SDC=constraints/$(1).flow.sdc \
-	  $(if $(SETUP_FLOOR_$(1)),SETUP_FLOOR=$(SETUP_FLOOR_$(1))) $(OPENROAD_LAYOUT) flow/scripts/route.tcl)
+	  $(if $(SETUP_FLOOR_$(1)),SETUP_FLOOR=$(SETUP_FLOOR_$(1))) $(call openroad_layout,$(1)) flow/scripts/route.tcl)
 
 final-$(2): route-$(2)
 	$$(call stage,$(1),final, \
 	  $(BUILD)/$(1)/7_route.odb flow/scripts/corners.tcl flow/scripts/final.tcl constraints/$(1).func.sdc, \
 	  $(BUILD)/$(1)/8_final.odb $(BUILD)/$(1)/8_final.def $(BUILD)/$(1)/8_final.v $(BUILD)/$(1)/8_final.spef, \
 	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_route.odb SDC=constraints/$(1).func.sdc \
-	  $(OPENROAD_LAYOUT) flow/scripts/final.tcl)
+	  $(call openroad_layout,$(1)) flow/scripts/final.tcl)
 
 gds-$(2): final-$(2)
 	$$(call stage,$(1),gds, \
@@ -186,7 +190,20 @@ views-$(2): final-$(2)
 	  mkdir -p $(BUILD)/$(1)/routed_views && \
 	  grep -v "^set_driving_cell" constraints/$(1).func.sdc > $(BUILD)/$(1)/routed_views/$(1).views.sdc && \
 	  $(foreach corner,SS TT FF,$$(call stage_env,$(1)) CORNER=$(corner) INPUT_DB=$(BUILD)/$(1)/8_final.odb \
-	    SDC=$(BUILD)/$(1)/routed_views/$(1).views.sdc $(OPENROAD_LAYOUT) flow/scripts/views.tcl &&) true)
+	    SDC=$(BUILD)/$(1)/routed_views/$(1).views.sdc $(call openroad_layout,$(1)) flow/scripts/views.tcl &&) true)
+
+# Views of the level after its clock tree, with placement parasitics, on which
+# the top builds its own tree while the level is routed. The top's sign-off
+# reads the routed views.
+cts-views-$(2): cts-$(2)
+	$$(call stage,$(1),cts_views, \
+	  $(BUILD)/$(1)/6_cts.odb flow/scripts/load.tcl flow/scripts/views.tcl constraints/$(1).func.sdc, \
+	  $(foreach corner,SS TT FF,$(BUILD)/$(1)/cts_views/$(1)_$(corner).lib) $(BUILD)/$(1)/cts_views/$(1).lef, \
+	  mkdir -p $(BUILD)/$(1)/cts_views && \
+	  grep -v "^set_driving_cell" constraints/$(1).func.sdc > $(BUILD)/$(1)/cts_views/$(1).views.sdc && \
+	  $(foreach corner,SS TT FF,$$(call stage_env,$(1)) CORNER=$(corner) INPUT_DB=$(BUILD)/$(1)/6_cts.odb \
+	    SPEF=none VIEWS_DIR=cts_views SDC=$(BUILD)/$(1)/cts_views/$(1).views.sdc \
+	    $(call openroad_layout,$(1)) flow/scripts/views.tcl &&) true)
 
 endef
 

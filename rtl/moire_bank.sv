@@ -120,7 +120,9 @@ module moire_bank
 
   moire_bank_slots #(
     .ENTRIES (STORE_SLOTS),
-    .WIDTH   (SLOT_W)
+    .WIDTH   (SLOT_W),
+    .DATA_W  (SECTOR_BITS),
+    .GROUPS  (8)
   ) u_store_buffer (
     .clk         (clk),
     .scan_en     (scan_en),
@@ -137,7 +139,8 @@ module moire_bank
 
   moire_bank_slots #(
     .ENTRIES (FILL_SLOTS),
-    .WIDTH   (SECTOR_BITS)
+    .WIDTH   (SECTOR_BITS),
+    .GROUPS  (8)
   ) u_fill_buffer (
     .clk         (clk),
     .scan_en     (scan_en),

@@ -57,7 +57,9 @@ module moire_bank_wt_fifo
 
   moire_bank_slots #(
     .ENTRIES (WT_DEPTH),
-    .WIDTH   (ENTRY_W)
+    .WIDTH   (ENTRY_W),
+    .DATA_W  (SECTOR_BITS),
+    .GROUPS  (8)
   ) u_entries (
     .clk         (clk),
     .scan_en     (scan_en),

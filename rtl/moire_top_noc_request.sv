@@ -63,11 +63,28 @@ module moire_top_noc_request
 
   // The upstream side sees only the skid state, never noc_req_ready, so the late
   // NoC ready stays inside this stage and the partitions get a full cycle.
-  assign data_ready     = (miss_kind == NOC_READ) | &wt_valid;
+  //
+  // A WRITE header and its data are pushed at the same edge (edge 4 of the
+  // store): the header into the lookup's order queue, the data into every
+  // bank's write-through buffer. Headers and data leave in the same order,
+  // one data entry with each WRITE header taken here, so a WRITE header that
+  // reaches this stage always finds its data at the head of all four
+  // buffers. The handshake therefore takes nothing from wt_valid, and neither
+  // ready depends on a bank output: miss_ready comes from the skid register,
+  // wt_ready from the lookup's output registers and the skid register. The
+  // assertion below checks the rule in every simulation.
+  assign data_ready     = 1'b1;
   assign upstream_valid = miss_valid & data_ready;
   assign upstream_fire  = upstream_valid & ~skid_valid;
-  assign miss_ready     = ~skid_valid & data_ready;
+  assign miss_ready     = ~skid_valid;
   assign wt_ready       = upstream_fire & (miss_kind == NOC_WRITE);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && upstream_fire && (miss_kind == NOC_WRITE)) begin
+      assert (&wt_valid)
+        else $error("moire_top_noc_request: WRITE header taken without its data in every bank");
+    end
+  end
 
   assign upstream_header = {miss_line, miss_sector_mask, miss_id};
 

@@ -167,7 +167,47 @@ record         Error, because ``runs/signoff.csv`` has no row for the bank.
 ``ir`` (0.71%), ``power`` (70.9 mW), ``constrained``, ``sdc``, ``mutants``
 and ``bench`` passed. The clock latency was 347.9 ps and the skew 127.8 ps.
 
-6. Not Checked
+6. Runs 7 and 8
+===============
+
+Run 7 takes the bank with its lane, store, write-through and fill pins
+spread evenly over its south and north edges (placement record, run 7)
+through the clock tree. The buffer slots' registers then follow their pins
+along the whole bank (slot 4 of the write-through buffer spans x of 7 to
+235 um and y of 16 to 106 um), while each slot had one clock gate, so every
+gated subtree spanned the bank. The tree left 177 ps between slots, and
+hold repair stopped at the buffer limit (RSZ-0060) after 7,629 buffers::
+
+    u_wt_fifo.u_entries.gen_slot[5].stored[105] -> gen_slot[4].stored[99]/SI   clock 207.0 ps / 301.3 ps (FF)   slack -67.3
+
+With the limit raised to 40% of the cells, repair took 9,654 hold buffers
+and left -16.4 ps of setup, but global routing then read -225.6 ps before
+repair, and the run was stopped.
+
+Run 8 gates every store, fill and write-through slot in eight groups of
+neighbouring bits, one clock gate a group (RTL change, Implementation Plan,
+section 9.1). The outlines stay as they were, because the core areas are
+frozen with the RTL.
+
+=====  ===========  =========  ==========  =========  ============  ============
+Run    Stage        WNS (ps)   TNS (ps)    FF hold    Skew (ps)     Hold buffers
+=====  ===========  =========  ==========  =========  ============  ============
+7      placed       -20.7      -161        +12.6      n/a           n/a
+7      cts          -16.4      -247        +0.5       176.9         9,654
+7      groute       -225.6     -33,038     -70.3      n/r           (stopped)
+8      placed       -32.3      -327        +11.9      n/a           n/a
+8      cts          -20.3      -297        -4.7       125.3         5,184
+8      groute 1     -144.8     -39,634     -49.4      n/r           806
+8      groute 2     -56.9      n/r         n/r        n/r           243
+=====  ===========  =========  ==========  =========  ============  ============
+
+Skew is the tree's spread at SS from the stage's clock report. The groute
+rows are after the first and second rounds of repair on the global route's
+parasitics. The second round's legalization, limited to 20 um in a row and
+40 um in all, failed (DPL-0036), and the global routing stage now legalizes
+both rounds within 40 um and 90 um.
+
+7. Not Checked
 ==============
 
 The timing misses were not repaired after routing. A second round of repair at

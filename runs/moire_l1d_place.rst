@@ -300,7 +300,56 @@ still climb over the lookup) and 60 in the south strip. The placed top of
 run 13 is the picture at the head of this record. Its logic is 27,139 cells
 (4,857 um2, SLVT 18.6%).
 
-7. Not Checked
+7. Runs 14 to 16
+================
+
+Run 14 takes the first RTL change of design review I3: the NoC request stage
+no longer reads the banks' ``wt_valid``, so ``miss_ready`` comes from the
+stage's skid register and ``wt_ready`` from the lookup's output registers.
+Its placement also moves the ``lk_`` column buffers 3 um below the lookup's
+south edge (at 3 um above it, the gcell row of the connection lay over the
+lookup) and gives every other net with pins west and east of the lookup,
+between the strips, a buffer for the far side in the strip. Run 13's nets
+over the lookup were the reset and scan enable of the north banks, the scan
+chain into ``u_bank1`` and three ``lk_`` bits, each driven from one side of
+the lookup with a load on the other. Run 14 counted only nets with loads on
+both sides and missed a driver on one side with its loads on the other.
+Run 15 counts the driver's side too and buffers 11 nets. Run 16 is run 15 on
+the views of the bank whose buffer slots are gated in groups (bank run 8),
+from its placed database.
+
+=====  ========  ===========  ===============  ===============  =========
+Run    Overflow  Over lookup  Over south banks  South strip     WNS (ps)
+=====  ========  ===========  ===============  ===============  =========
+13     3,943     842          1,766 / 1,192     131              -3.1
+14     2,967     339          1,547 / 997       55               -71.3
+15     2,740     130          1,559 / 987       48               -58.6
+16     2,974     145          1,553 / 1,220     51               -130.2
+=====  ========  ===========  ===============  ===============  =========
+
+Overflow is the router's total after five rounds, split by the area of each
+overflowing gcell (horizontal and vertical added). Over the lookup only the
+placement's clock net still crosses (87 gcells), which the clock tree
+replaces, and the rest lie at the lookup's pin edges. The worst path of
+runs 14 to 16 is the core reset into ``u_bank0`` through its new strip
+buffer, 330 um of wire from the reset synchronizer (-130.2 ps in run 16,
+before any repair with built clocks)::
+
+    u_core_reset_sync/rst_out_n -> wire8650 -> wire8649 -> bridge_west_buffer_7 -> u_bank0/rst_n   slack -130.2
+
+Over the south banks the overflow sits in about ten columns of gcells
+(x of 46.7, 98.0, 115.1, 122.0, 131.7, 135.7, 156.2 and 198.9 um over
+``u_bank2``), each one wire over along the bank's whole height. The
+router's guides for run 13 put at most four wires in any column over
+``u_bank2`` at y = 100 um (1,080 wires in 376 columns), against 8.9 M7
+tracks a gcell. Without the top's M7 straps the router counts 2.88 million
+M7 resources, against 4.79 million by track count, while M3 and M5, which
+the partitions block, keep exactly the strips' 29% of theirs. So the router
+counts 44% of M7's tracks over a partition. The same figures came with M8
+at a capacity of 0 or 0.5, with M9 in the range, and with the partitions'
+M6 obstructions taken away, so no setting found here changes it.
+
+8. Not Checked
 ==============
 
 Clock tree, detailed routing, DRC, hold with a built tree, extracted timing,

@@ -39,7 +39,8 @@ model = ["rtl/macro_models/fakeregfile_32x46.v"]
 
 [files]
 synth = "build/top/1_synth.v"
-odb   = "build/top/5_place.odb"
+odb   = "build/top/8_final.odb"
+gds   = "build/top/8_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -57,17 +58,19 @@ sdc  = ["constraints/moire_l1d.shift.sdc"]
 # Hardened partitions
 # -----------------------------------------------------------------------------
 
-# Each partition is read as its abstract and its timing view at each corner,
-# written from its placed database. The GDS joins once the partitions are routed.
+# Each partition is read as its abstract, its GDS and its timing view at each
+# corner, written from its routed database with extracted parasitics.
 [[macro]]
 name = "moire_bank"
-lef  = "build/moire_bank/views/moire_bank.lef"
-lib  = { SS = "build/moire_bank/views/moire_bank_SS.lib", TT = "build/moire_bank/views/moire_bank_TT.lib", FF = "build/moire_bank/views/moire_bank_FF.lib" }
+lef  = "build/moire_bank/routed_views/moire_bank.lef"
+gds  = "build/moire_bank/8_final.gds"
+lib  = { SS = "build/moire_bank/routed_views/moire_bank_SS.lib", TT = "build/moire_bank/routed_views/moire_bank_TT.lib", FF = "build/moire_bank/routed_views/moire_bank_FF.lib" }
 
 [[macro]]
 name = "moire_lookup"
-lef  = "build/moire_lookup/views/moire_lookup.lef"
-lib  = { SS = "build/moire_lookup/views/moire_lookup_SS.lib", TT = "build/moire_lookup/views/moire_lookup_TT.lib", FF = "build/moire_lookup/views/moire_lookup_FF.lib" }
+lef  = "build/moire_lookup/routed_views/moire_lookup.lef"
+gds  = "build/moire_lookup/8_final.gds"
+lib  = { SS = "build/moire_lookup/routed_views/moire_lookup_SS.lib", TT = "build/moire_lookup/routed_views/moire_lookup_TT.lib", FF = "build/moire_lookup/routed_views/moire_lookup_FF.lib" }
 
 # -----------------------------------------------------------------------------
 # Scan port budgets

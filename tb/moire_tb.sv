@@ -12,6 +12,7 @@ module moire_tb;
   localparam int SETTLE_CYCLES   = 20000;
   localparam int STALL_CYCLES    = 5000;
   localparam int LINE_RATE       = 990;      // load lines per 1000 cycles in the workload
+  localparam real POWER_ON_NS    = 0.1;      // both resets fall here, ahead of the first clock edge
   localparam logic [31:0] ID_VALUE = 32'h4D4C3144;
 
   // ---------------------------------------------------------------------------
@@ -212,7 +213,8 @@ module moire_tb;
   // Resets
   // ---------------------------------------------------------------------------
 
-  // Both resets are low together from the start, so this is the power-on reset.
+  // Both resets are low together from before the first clock edge, so this is
+  // the power-on reset.
   task automatic power_up();
     repeat (16) @(posedge clk);
     #0.3;
@@ -1558,7 +1560,11 @@ module moire_tb;
     load(lines[0], 4'b0001, 100);
     settle();
 
-    for (int p = 1; p < 5; p++)
+    // Ahead of the miss, the sector READ of the partly valid line locks the
+    // last way until its own fill, so that fill is held as well. Otherwise a
+    // short fill delay would unlock the way, and the woken miss would send
+    // its READ inside the checked window.
+    for (int p = (gap < 0) ? 0 : 1; p < 5; p++)
       hold_line(lines[p], 1'b1);
     record_start();
     for (int p = 2; p < 5; p++)
@@ -1586,6 +1592,7 @@ module moire_tb;
         error($sformatf("READ of line %h while the miss of line %h owns its way", partly, newcomer));
     end
 
+    hold_line(lines[0], 1'b0);
     hold_line(lines[1], 1'b0);
     cycles(60);
     for (int p = 2; p < 5; p++)
@@ -1649,6 +1656,56 @@ module moire_tb;
     else if (read_at < write_at)
       error($sformatf("READ of line %h taken at cycle %0d ahead of the older WRITE taken at cycle %0d (store accepted at %0d, load at %0d)",
                       line, read_at, write_at, store_at, load_at));
+  endtask
+
+  // The first requests fill the NoC request stage while the NoC takes
+  // nothing, and the rest are created only after that, so they wait in the
+  // lookup. The path from the lookup to the NoC runs at one request a cycle,
+  // so from the first edge with noc_req_ready high every queued request
+  // leaves at the edge after the one before it, with no cycle of
+  // noc_req_valid low in between.
+  task automatic queued_behind_stall(logic [VA_W-1:0] stored [$], logic [VA_W-1:0] missing,
+                                     int ahead, int behind, int miss_at);
+    int unsigned opened;
+    int unsigned expected;
+    int          next_store;
+
+    noc_ready_hold = 1'b1;
+    for (int k = 0; k < ahead; k++)
+      store(stored[k], 4'b1111, 0);
+    drain();
+    cycles(12);
+
+    next_store = ahead;
+    for (int k = 0; k < behind; k++)
+      if (k == miss_at) begin
+        load(missing, 4'b1111, 100);
+      end else begin
+        store(stored[next_store], 4'b1111, 0);
+        next_store++;
+      end
+    drain();
+    cycles(60);
+
+    // Release
+    record_start();
+    noc_ready_hold = 1'b0;
+    @(posedge clk);
+    opened = cycle;
+    if (!noc_req_ready)
+      error("noc_req_ready low at the edge after the stall ended");
+    settle();
+    recording = 1'b0;
+
+    expected = ahead + behind;
+    if (noc_log.size() != expected)
+      error($sformatf("%0d NoC requests after the stall, expected %0d", noc_log.size(), expected));
+    foreach (noc_log[i])
+      if (noc_log[i].when != opened + i) begin
+        error($sformatf("request %0d of %0d queued in the stall (line %h) taken at cycle %0d, expected %0d: noc_req_valid fell while requests were queued",
+                        i + 1, expected, noc_log[i].line, noc_log[i].when, opened + i));
+        break;
+      end
   endtask
 
   task automatic run_wt_stall();
@@ -1721,6 +1778,13 @@ module moire_tb;
       end
     join
     settle();
+
+    // Requests queued behind a full NoC request stage, stores and one miss
+    noc_ready_percent = 100;
+    queued_behind_stall(resident[0:6], address(page, 460), 2, 1, -1);
+    queued_behind_stall(resident[1:7], address(page, 461), 2, 3, 0);
+    queued_behind_stall(resident[2:8], address(page, 462), 2, 4, 2);
+    queued_behind_stall(resident[3:9], address(page, 463), 3, 3, 1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2178,9 +2242,13 @@ module moire_tb;
 
   string test;
 
+  // Both resets start high and fall before the first clock edge. A random
+  // start may already hold them low at time 0, and with no falling edge the
+  // reset synchronizers would keep their start values, not cleared
+  // asynchronously, until the first edge of their clock.
   initial begin
-    rst_n      = 1'b0;
-    ring_rst_n = 1'b0;
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     trace = $test$plusargs("trace");
@@ -2188,6 +2256,9 @@ module moire_tb;
       tag_busy[t] = 1'b0;
     forget_contents();
 
+    #(POWER_ON_NS);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
     power_up();
     case (test)
       "workload":    run_workload();

@@ -10,7 +10,20 @@ set block   [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
+# global_connect passes over dont_touch cells, and the B0 hook buffers became
+# dont_touch at the floorplan, before the grid's supply rules existed. Their
+# rails already abut the grid's M1 rails, so only the netlist lacks them.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 
 # -----------------------------------------------------------------------------
 # Net names

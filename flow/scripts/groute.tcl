@@ -51,6 +51,20 @@ global_route -end_incremental -congestion_report_file $reports/7_route_congestio
 estimate_parasitics -global_routing
 report_corner_slack repaired
 
+# Legalizing the first round's hold buffers moves their neighbours and
+# reroutes them, which undid most of the bank's setup repair (bank routing
+# record, run 6). A second round repairs what the legalized placement left,
+# on its own global routes, with far fewer cells to legalize.
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 20 -verbose
+
+global_route -start_incremental
+detailed_placement -max_displacement {40 90}
+global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair2.rpt
+
+estimate_parasitics -global_routing
+report_corner_slack repaired2
+
 report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $reports/7_groute_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $reports/7_groute_hold.rpt

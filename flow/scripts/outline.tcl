@@ -1,41 +1,7 @@
 # =============================================================================
-# outline.tcl : partition outlines from the synthesized areas
+# outline.tcl : partition outlines from the frozen core areas
 # =============================================================================
 
-# A level's core area at the start utilization, from its synthesis statistics.
-# Synthesis buffers are left out, because placement rebuffers, flops count at
-# the area of their scan twins, and the spares are added.
-proc synthesized_core_area {stat_file} {
-  set db         [ord::get_db]
-  set cell_area  0.0
-  set macro_area 0.0
-  set stat       [open $stat_file]
-  foreach line [split [read $stat] \n] {
-    if {![regexp {^\s*(\d+)\s+\S+\s+(\S+_ASAP7_75t_\S+|fake\S+)\s*$} $line -> count name]} {
-      continue
-    }
-    if {[string match BUF* $name]} {
-      continue
-    }
-    regsub {^DFFHQNx(\d)_ASAP7_75t_.*$} $name {SDFHx\1_ASAP7_75t_L} name
-    set master [$db findMaster $name]
-    if {$master ne "NULL" && ![$master isBlock]} {
-      set area [expr {$count * [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-      set cell_area [expr {$cell_area + $area}]
-      continue
-    }
-    # Macro sizes come from their LEF, because the other level's macros are not in this database.
-    set lef [open $::platform/lef/$name.lef]
-    regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} [read $lef] -> width height
-    close $lef
-    set macro_area [expr {$macro_area + $count * $width * $height}]
-  }
-  close $stat
-  expr {($cell_area * (1.0 + $::spare_share) + $macro_area) / $::utilization}
-}
-
-set utilization  0.56
-set spare_share  0.02
 set die_margin   1.08
 set channel      10.0
 set north_strip  20.0
@@ -45,8 +11,13 @@ set site         [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getSite]
 set site_width   [ord::dbu_to_microns [$site getWidth]]
 set row_height   [ord::dbu_to_microns [$site getHeight]]
 
-set bank_area    [synthesized_core_area $build/../moire_bank/reports/1_synth_stat.txt]
-set lookup_area  [synthesized_core_area $build/../moire_lookup/reports/1_synth_stat.txt]
+# Core areas at the start utilization, frozen with the RTL. Each is its
+# level's synthesized cell area (synthesis buffers left out, flops at the area
+# of their scan twins), plus the spares, plus its macros, over the start
+# utilization, from the synthesis of the RTL before the bank's slots were
+# gated in groups.
+set bank_area    27415.271
+set lookup_area  10978.379
 
 # -----------------------------------------------------------------------------
 # Bank height

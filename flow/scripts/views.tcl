@@ -9,12 +9,19 @@ source flow/scripts/load.tcl
 
 # The kit has one set of extraction rules, so every corner reads the SPEF of
 # the final stage. The constraints are read again after it, so that the port
-# budgets count from the mean arrival with extracted wires.
-read_spef $build/8_final.spef
-read_sdc  $env(SDC)
+# budgets count from the mean arrival with extracted wires. Views of the
+# clock tree stage (SPEF=none) take placement parasitics, so that the top's
+# tree can allow for the partitions' insertion delay before they are routed.
+set spef [expr {[info exists env(SPEF)] ? $env(SPEF) : "$build/8_final.spef"}]
+if {$spef eq "none"} {
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
+read_sdc $env(SDC)
 set_propagated_clock [all_clocks]
 
-set views $build/routed_views
+set views $build/[expr {[info exists env(VIEWS_DIR)] ? $env(VIEWS_DIR) : "routed_views"}]
 file mkdir $views
 
 if {$corner eq "SS"} {

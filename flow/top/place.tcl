@@ -190,11 +190,13 @@ puts "Lane OR gates aligned under the south bank pins: $aligned"
 # The lk_ pins lie on the lookup's south end, and each bit runs to both bank
 # columns. Left as one net, its route climbs over the lookup on M7 and then
 # crosses it to the banks' pins, where no horizontal layer is free. Each bit
-# gets a buffer for each column at the foot of that column's side channel, so
-# that its wires run in the strip and up the channel.
+# gets a buffer for each column in the south strip, 3 um below the foot of
+# that column's side channel, so that its wires run in the strip and up the
+# channel. (At 3 um above the lookup's south edge, the gcell row of the
+# connection lay over the lookup, and three bits still crossed it in run 13.)
 set lookup_box [[$block findInst u_lookup] getBBox]
 set buffer_master [$db findMaster BUFx6f_ASAP7_75t_R]
-set foot_y [expr {[$lookup_box yMin] + [ord::microns_to_dbu 3.0]}]
+set foot_y [expr {[$lookup_box yMin] - [ord::microns_to_dbu 3.0]}]
 set foot_x(west) [expr {[$lookup_box xMin] - [ord::microns_to_dbu 4.3]}]
 set foot_x(east) [expr {[$lookup_box xMax] + [ord::microns_to_dbu 4.3]}]
 set column_of {u_bank0 west u_bank2 west u_bank1 east u_bank3 east}
@@ -306,6 +308,100 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "Repeaters moved off the partitions: $moved"
+
+# -----------------------------------------------------------------------------
+# Nets that join both sides of the lookup
+# -----------------------------------------------------------------------------
+
+# Over the lookup the top has no horizontal layer, so a net with pins west
+# and east of it, between the strips, must run round through a strip. The
+# router keeps each connection within a few gcells of its own box, so such
+# a connection crossed the lookup instead: reset, scan enable, scan chain
+# and lk_ nets left 817 gcells of overflow over the lookup in run 13. Each
+# side that does not hold the driver gets a buffer of its own in the strip
+# nearer the driver (for a driver in a strip, both sides), at the foot of that
+# side's channel, or above the lookup's centre for a driver beside it. The
+# clock nets are left to the clock tree.
+set span_low  [$lookup_box yMin]
+set span_high [$lookup_box yMax]
+set span_mid  [expr {($span_low + $span_high) / 2}]
+set edge      [ord::microns_to_dbu 1.0]
+set strip_gap [ord::microns_to_dbu 3.0]
+
+proc lookup_side {box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y <= $::span_low || $y >= $::span_high} {
+    return strip
+  }
+  if {$x < [$::lookup_box xMin] + $::edge} {
+    return west
+  }
+  if {$x > [$::lookup_box xMax] - $::edge} {
+    return east
+  }
+  return over
+}
+
+set bridged 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]
+      || [regexp {^(clk|ring_clk)$} [$net getName]]} {
+    continue
+  }
+  set driver_side ""
+  set driver_y    0
+  foreach side {west east strip over} {
+    set pins($side) {}
+  }
+  foreach iterm [$net getITerms] {
+    set side [lookup_side [$iterm getBBox]]
+    if {[$iterm isOutputSignal]} {
+      set driver_side $side
+      set driver_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+    } else {
+      lappend pins($side) $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set side [lookup_side [$bterm getBBox]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver_side $side
+      set driver_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    }
+  }
+  if {$driver_side eq ""} {
+    continue
+  }
+  set west [expr {[llength $pins(west)] || $driver_side eq "west"}]
+  set east [expr {[llength $pins(east)] || $driver_side eq "east"}]
+  if {!$west || !$east} {
+    continue
+  }
+  set strip_y [expr {$driver_y > $span_mid ? $span_high + $strip_gap : $span_low - $strip_gap}]
+  foreach side {west east} {
+    if {$side eq $driver_side || ![llength $pins($side)]} {
+      continue
+    }
+    if {$driver_side eq "west" || $driver_side eq "east"} {
+      set x [expr {([$lookup_box xMin] + [$lookup_box xMax]) / 2}]
+    } else {
+      set x $foot_x($side)
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "bridge_${side}_buffer_$bridged"]
+    set side_net [odb::dbNet_create $block "bridge_${side}_net_$bridged"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $side_net
+    foreach load $pins($side) {
+      $load disconnect
+      $load connect $side_net
+    }
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $strip_y
+    $buffer setPlacementStatus PLACED
+  }
+  incr bridged
+}
+puts "Nets across the lookup given a buffer a side: $bridged"
 
 # -----------------------------------------------------------------------------
 # Legal placement

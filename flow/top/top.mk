@@ -92,16 +92,20 @@ check-floorplan: place-top place-bank place-lookup
 # Clock tree, routing and final layout
 # -----------------------------------------------------------------------------
 
-# The top's stages from the clock tree on read the partitions' views from
-# TOP_VIEWS, a folder of each partition's build.
-TOP_VIEWS_DIR ?= views
-TOP_LAYOUT_ENV = $(TOP_ENV) VIEWS=$(TOP_VIEWS_DIR)
-TOP_STAGE_VIEWS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(TOP_VIEWS_DIR)/$(level).lef \
-                    $(foreach corner,SS FF,$(BUILD)/$(level)/$(TOP_VIEWS_DIR)/$(level)_$(corner).lib))
+# The top's tree and routes are built on the partitions' views after their
+# clock trees, so that they start while the partitions are routed, and the
+# final stage reads the routed views, as sign-off does.
+TOP_VIEWS_DIR       ?= cts_views
+TOP_FINAL_VIEWS_DIR ?= routed_views
+TOP_LAYOUT_ENV  = $(TOP_ENV) VIEWS=$(TOP_VIEWS_DIR)
+TOP_FINAL_ENV   = $(TOP_ENV) VIEWS=$(TOP_FINAL_VIEWS_DIR)
+top_views       = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(1)/$(level).lef \
+                    $(foreach corner,SS FF,$(BUILD)/$(level)/$(1)/$(level)_$(corner).lib))
+TOP_STAGE_VIEWS = $(call top_views,$(TOP_VIEWS_DIR))
 
 .PHONY: cts-top route-top final-top gds-top
 
-cts-top: place-top
+cts-top: place-top cts-views-bank cts-views-lookup
 	$(call stage,top,cts, \
 	  $(TOP_BUILD)/5_place.odb $(TOP_STAGE_VIEWS) flow/top/corners.tcl flow/top/cts.tcl \
 	  constraints/moire_l1d.flow.sdc, \
@@ -120,12 +124,12 @@ route-top: cts-top
 	  $(TOP_BUILD)/7_route.odb, \
 	  $(TOP_LAYOUT_ENV) $(TOP_FLOW_SDC) INPUT_DB=$(TOP_BUILD)/7_groute.odb $(OPENROAD_LAYOUT) flow/top/route.tcl)
 
-final-top: route-top
+final-top: route-top views-bank views-lookup
 	$(call stage,top,final, \
-	  $(TOP_BUILD)/7_route.odb $(TOP_STAGE_VIEWS) flow/top/corners.tcl flow/top/final.tcl \
+	  $(TOP_BUILD)/7_route.odb $(call top_views,$(TOP_FINAL_VIEWS_DIR)) flow/top/corners.tcl flow/top/final.tcl \
 	  constraints/moire_l1d.func.sdc, \
 	  $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef, \
-	  $(TOP_LAYOUT_ENV) $(TOP_FUNC_SDC) INPUT_DB=$(TOP_BUILD)/7_route.odb $(OPENROAD_LAYOUT) flow/top/final.tcl)
+	  $(TOP_FINAL_ENV) $(TOP_FUNC_SDC) INPUT_DB=$(TOP_BUILD)/7_route.odb $(OPENROAD_LAYOUT) flow/top/final.tcl)
 
 gds-top: final-top gds-bank gds-lookup
 	$(call stage,top,gds, \

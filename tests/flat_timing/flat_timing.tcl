@@ -143,8 +143,10 @@ foreach instance $partitions {
 # Write-through and miss ready budgets
 # -----------------------------------------------------------------------------
 
-# The banks' wt_valid and the lookup's miss_valid and miss_kind reach the NoC
-# request stage, which returns wt_ready and miss_ready in the same cycle. Each
+# The lookup's miss_valid and miss_kind reach the NoC request stage, which
+# returns wt_ready to the banks in the same cycle; miss_ready comes from the
+# stage's skid register. The banks' wt_valid keeps its budget, though the top
+# no longer reads it outside simulation. Each
 # pin's arrival, counted from the mean clock arrival at the registers, must
 # lie within the budget that its partition is signed off with.
 set budgets {
