@@ -5,8 +5,9 @@
 CI_BUILD  := $(BUILD)/ci
 CI_LEVELS := moire_bank moire_lookup moire_l1d
 
-# Checks of the sources at every level, mutants included.
-CI_SOURCE_CHECKS := lock,design,bench,mutants
+# Checks of the sources at every level, mutants included, and coverage since
+# the RTL freeze.
+CI_SOURCE_CHECKS := lock,design,bench,mutants,coverage
 
 LOOKUP_MACRO_LIBS = $(foreach macro,fakeram7_256x34 fakeregfile_64x64 fakeregfile_32x46, \
                       $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)

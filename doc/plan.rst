@@ -712,6 +712,12 @@ moire_l1d own       15,586      13,699       5,339    2,268 um²   25.8%   14,50
 The top's synthesized SLVT share is above the limit of 25%, and its share
 after placement is still to be reported.
 
+The RTL is frozen at commit efe5767, after the last changes that the first
+routed runs called for: the NoC request stage's ready derivation (design
+review I3) and the bank's slot clock gates in groups (section 9.1). A later
+RTL change needs a reason from a report, a review finding or a failing test,
+and the core areas of section 8.2 stay as frozen with it.
+
 ===============================
 12. The B0 Changes
 ===============================

@@ -164,12 +164,17 @@ route-$(2): cts-$(2)
 	  $(BUILD)/$(1)/7_route.odb, \
 	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_groute.odb SDC=constraints/$(1).flow.sdc \
 	  $(if $(SETUP_FLOOR_$(1)),SETUP_FLOOR=$(SETUP_FLOOR_$(1))) $(call openroad_layout,$(1)) flow/scripts/route.tcl)
+	$$(call stage,$(1),eco, \
+	  $(BUILD)/$(1)/7_route.odb flow/scripts/corners.tcl flow/scripts/eco.tcl constraints/$(1).*.sdc, \
+	  $(BUILD)/$(1)/7_eco.odb, \
+	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_route.odb SDC=constraints/$(1).flow.sdc \
+	  $(call openroad_layout,$(1)) flow/scripts/eco.tcl)
 
 final-$(2): route-$(2)
 	$$(call stage,$(1),final, \
-	  $(BUILD)/$(1)/7_route.odb flow/scripts/corners.tcl flow/scripts/final.tcl constraints/$(1).func.sdc, \
+	  $(BUILD)/$(1)/7_eco.odb flow/scripts/corners.tcl flow/scripts/final.tcl constraints/$(1).func.sdc, \
 	  $(BUILD)/$(1)/8_final.odb $(BUILD)/$(1)/8_final.def $(BUILD)/$(1)/8_final.v $(BUILD)/$(1)/8_final.spef, \
-	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_route.odb SDC=constraints/$(1).func.sdc \
+	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_eco.odb SDC=constraints/$(1).func.sdc \
 	  $(call openroad_layout,$(1)) flow/scripts/final.tcl)
 
 gds-$(2): final-$(2)

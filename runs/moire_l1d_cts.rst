@@ -1,0 +1,68 @@
+=====================================
+Top Level, Clock Tree and Global Route
+=====================================
+
+The top of placement run 16 was taken through its clock tree on the
+partitions' views after their own trees (``cts_views``: bank run 8 and lookup
+run 9, placement parasitics). Timing is at SS for setup and FF for hold, with
+propagated clocks and placement parasitics, before any repair unless stated.
+
+1. Trees
+========
+
+Four trees were built on the same placement. The first used the tree
+builder's own balance, in which each partition's clock pin is a sink with the
+insertion delay of its view. The others take the partitions' pins off the
+core clock net for the tree, then feed each pin by a chain of BUFx4f from the
+clock port, along the south strip and up the partition's side channel (a
+buffer at most every 40 um), with a delay chain at the root of the top's own
+tree. The chains are padded until each partition's registers arrive within
+10 ps of the top registers' mean at SS, counting the view's insertion delay
+(the mean of its earliest and latest register).
+
+=====  =====================================  =========  ===========  =========  ============
+Tree   Build                                  Setup SS   Hold SS      Hold FF    Hold TNS FF
+=====  =====================================  =========  ===========  =========  ============
+1      tree builder with insertion delays     -240.3     -201.8       -167.8     -140.6 ns
+2      chains to the partitions               -304.4     -235.5       -184.3     -195.6 ns
+3      chains and leaf balance                -348.7     -277.0       -171.2     -227.5 ns
+4      chains, setup repair                   -88.7      -232.4       -177.4     -187.4 ns
+=====  =====================================  =========  ===========  =========  ============
+
+Tree 1 put the top's registers at 1,044 to 1,414 ps at SS and the registers
+of the partitions later still: ``u_bank0`` at 1,786 ps and the lookup at
+2,005 ps, against a bank insertion of 414 to 544 ps and a lookup insertion of
+236 to 315 ps in their views. With the chains (trees 2 to 4), the root delay
+took 18 buffers, and every partition's registers came within 10 ps of the
+top registers' mean of 910.9 ps::
+
+    Root delay: 18 buffers, top registers at 910.9 ps
+    u_bank0: 3 padding buffers, registers at 908.8 ps against 910.9 ps
+    u_bank2: 9 padding buffers, registers at 904.7 ps against 906.5 ps
+    u_lookup: 21 padding buffers, registers at 904.1 ps against 906.5 ps
+
+The top's own tree is what fails hold. Its gated registers arrive up to
+180 ps after the mean at FF, while the input budgets count from the mean::
+
+    lsu_req_data[161] -> input258 -> u_lsu_stage/g_sector[0].data_q[161]/D   clock 546.7 / 729.8 ps (FF)   slack -184.3
+
+Tree 3 added the partitions' leaf balance (BUFx2 chains towards the 95th
+percentile at SS, 432 and 37 stages). It balanced SS, but the buffer chains
+shrink more than the wires from SS to FF, and the spare flops, which took the
+longest chains, arrived 211 ps before the fill registers at FF. Tree 4 is
+tree 2 with setup repair only: hold repair of -187 ns at FF would fill the
+strips with buffers, and the tree is to be rebuilt first. Its setup after
+repair is -88.7 ps (TNS -2,259 ps), and it is the tree that went on to global
+route.
+
+2. Causes Left Open
+===================
+
+The clock port lies at x = 61.2 um on the south edge, 235 um west of the
+lookup, because the pin placer put it among the LSU pins. The chains to the
+east banks are 450 um long (12 buffers and about 430 ps), and with the bank's
+insertion of 479 ps they set the whole tree near 910 ps at SS. A port at the
+lookup's foot would shorten every chain by about 200 um. The bank's own
+insertion, raised by its leaf balance to a target of 435 ps, sets the rest.
+The top's tree has to be rebuilt with its gated groups balanced at both
+corners (by wire length, not by buffer chains) before hold can be repaired.
