@@ -78,8 +78,8 @@ the load-hit latency limit.
        arbiter select, reserved status bit with its read-hold flop, status
        write-one strobe), spare flops on ungated clock leaves, and the ECO
        script tried on the first routed A0 lookup.
-     - The B0 hook check on the routed A0 lookup, which is not yet written.
-       This row is open.
+     - ``hook-check`` (own check) on the routed A0 lookup (lookup run 9),
+       which finds all four hooks. The B0 ECO script is not yet written.
    * - R6
      - A store that misses a line with a read miss outstanding is written
        through, and the older fill then installs pre-store data as valid. A
@@ -117,7 +117,7 @@ the load-hit latency limit.
        pins, fill and control pins near the centre, and a north strip of
        about 20 um.
      - The top's placement runs, whose global route leaves the north strip
-       free of overflow
+       free of overflow (runs 6 to 16, and the 20-round route of run 16)
    * - R10
      - ``noc_req_ready`` closes its loop in about six cycles, so a stall needs
        about six stores of buffering (about 7,000 flops), or stores run at a

@@ -137,14 +137,15 @@ layout_threads = $(or $(LAYOUT_THREADS_$(1)),$(LAYOUT_THREADS))
 openroad_layout = openroad -exit -no_splash -threads $(call layout_threads,$(1))
 OPENROAD_LAYOUT := openroad -exit -no_splash -threads $(LAYOUT_THREADS)
 
-# The bank's repair at global route left -86.6 ps at SS (bank routing record,
-# run 6). Its detailed route starts from there, because a further round of
-# global routing did not fit the first full pass, and the miss stays open.
-SETUP_FLOOR_moire_bank := -90.0
+# The bank's repair at global route leaves -289.7 ps at SS once its second
+# round's buffers are legalized (bank routing record, run 8). Its detailed
+# route starts from there, so that the first full pass has a routed bank, and
+# the miss stays open.
+SETUP_FLOOR_moire_bank := -300.0
 
 define layout_rules
 
-.PHONY: cts-$(2) route-$(2) final-$(2) gds-$(2) views-$(2) cts-views-$(2)
+.PHONY: cts-$(2) route-$(2) eco-$(2) final-$(2) gds-$(2) views-$(2) cts-views-$(2)
 
 cts-$(2): place-$(2)
 	$$(call stage,$(1),cts, \
@@ -164,17 +165,12 @@ route-$(2): cts-$(2)
 	  $(BUILD)/$(1)/7_route.odb, \
 	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_groute.odb SDC=constraints/$(1).flow.sdc \
 	  $(if $(SETUP_FLOOR_$(1)),SETUP_FLOOR=$(SETUP_FLOOR_$(1))) $(call openroad_layout,$(1)) flow/scripts/route.tcl)
-	$$(call stage,$(1),eco, \
-	  $(BUILD)/$(1)/7_route.odb flow/scripts/corners.tcl flow/scripts/eco.tcl constraints/$(1).*.sdc, \
-	  $(BUILD)/$(1)/7_eco.odb, \
-	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_route.odb SDC=constraints/$(1).flow.sdc \
-	  $(call openroad_layout,$(1)) flow/scripts/eco.tcl)
 
 final-$(2): route-$(2)
 	$$(call stage,$(1),final, \
-	  $(BUILD)/$(1)/7_eco.odb flow/scripts/corners.tcl flow/scripts/final.tcl constraints/$(1).func.sdc, \
+	  $(BUILD)/$(1)/7_route.odb flow/scripts/corners.tcl flow/scripts/final.tcl constraints/$(1).func.sdc, \
 	  $(BUILD)/$(1)/8_final.odb $(BUILD)/$(1)/8_final.def $(BUILD)/$(1)/8_final.v $(BUILD)/$(1)/8_final.spef, \
-	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_eco.odb SDC=constraints/$(1).func.sdc \
+	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_route.odb SDC=constraints/$(1).func.sdc \
 	  $(call openroad_layout,$(1)) flow/scripts/final.tcl)
 
 gds-$(2): final-$(2)
@@ -182,6 +178,16 @@ gds-$(2): final-$(2)
 	  $(BUILD)/$(1)/8_final.def flow/scripts/gds.py, \
 	  $(BUILD)/$(1)/8_final.gds $(BUILD)/$(1)/8_final.png, \
 	  $$(call stage_env,$(1)) $(PYTHON_EXE) flow/scripts/gds.py)
+
+# Timing and slew repair on the routed database, kept apart from the chain
+# to the final stage: its detailed route on the lookup reached 598,258
+# markers in its first pass (lookup routing record, section 7).
+eco-$(2): route-$(2)
+	$$(call stage,$(1),eco, \
+	  $(BUILD)/$(1)/7_route.odb flow/scripts/corners.tcl flow/scripts/eco.tcl constraints/$(1).*.sdc, \
+	  $(BUILD)/$(1)/7_eco.odb, \
+	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_route.odb SDC=constraints/$(1).flow.sdc \
+	  $(call openroad_layout,$(1)) flow/scripts/eco.tcl)
 
 # Views of the routed level for the top, one corner a session, from its
 # extracted parasitics and an SDC without the input driver, which the timing

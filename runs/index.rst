@@ -28,6 +28,11 @@ moire_bank     6    cts          -31.4      -274       -0.2      n/a            
 moire_bank     6    groute       -86.6      -14,073    -48.4     0                n/a    260.55 x 108.27
 moire_bank     6    final        -108.3     -30,928    -47.9     0                0      260.55 x 108.27
 moire_bank     7    placed       -20.7      -161       +12.6     0.10             n/a    260.55 x 108.27
+moire_bank     7    cts          -16.4      -247       +0.5      n/a              n/a    260.55 x 108.27
+moire_bank     7    groute       -225.6     -33,038    -70.3     0                n/a    260.55 x 108.27
+moire_bank     8    placed       -32.3      -327       +11.9     0.10             n/a    260.55 x 108.27
+moire_bank     8    cts          -20.3      -297       -4.7      n/a              n/a    260.55 x 108.27
+moire_bank     8    groute       -289.7     -21,527    -92.9     0                n/a    260.55 x 108.27
 moire_lookup   1    placed       -87.7      -2,523     +22.3     0.10             n/a    see record
 moire_lookup   2    placed       -161.1     -347       +12.4     0.10             n/a    see record
 moire_lookup   3    placed       -159.6     -258       +12.3     0.10             n/a    see record
@@ -38,6 +43,8 @@ moire_lookup   7    groute       -11.1      -119       +6.3      0              
 moire_lookup   8    groute       -45.9      -338       +5.6      0                n/a    51.03 x 226.53
 moire_lookup   8    final        -53.1      -1,296     +2.3      0                1      51.03 x 226.53
 moire_lookup   9    placed       -4.6       -24        +12.1     0.10             n/a    51.03 x 226.53
+moire_lookup   9    groute       -14.9      -25        +6.6      0                n/a    51.03 x 226.53
+moire_lookup   9    final        -35.1      -883       -0.2      0                0      51.03 x 226.53
 moire_l1d      1    placed       n/a        n/a        n/a       20,000           n/a    594.54 x 297.27
 moire_l1d      2    placed       -710.5     -11,613    +12.3     20,000           n/a    591.84 x 295.92
 moire_l1d      3    placed       -476.3     -5,788     +12.2     20,000           n/a    591.84 x 295.92
@@ -51,10 +58,17 @@ moire_l1d      10   placed       -767.9     -246,580   +12.3     476,069        
 moire_l1d      11   placed       -460.5     -237,820   +12.3     41,815           n/a    591.84 x 295.92
 moire_l1d      12   placed       -165.5     -165       +12.3     3,418            n/a    591.84 x 295.92
 moire_l1d      13   placed       -3.1       -6         +12.3     3,943            n/a    591.84 x 295.92
+moire_l1d      14   placed       -71.3      n/r        +12.3     2,967            n/a    591.84 x 295.92
+moire_l1d      15   placed       -58.6      -361       +12.3     2,740            n/a    591.84 x 295.92
+moire_l1d      16   placed       -130.2     -259       +12.4     2,974            n/a    591.84 x 295.92
+moire_l1d      16   cts          -88.7      -2,259     -177.4    n/a              n/a    591.84 x 295.92
+moire_l1d      16   groute       n/r        n/r        n/r       662              n/a    591.84 x 295.92
 =============  ===  ===========  =========  =========  ========  ===============  =====  ===================
 
 n/r: not reported in that run. n/a: not applicable at that stage.
 
 The records are ``moire_bank_place.rst``, ``moire_bank_cts.rst``,
 ``moire_bank_route.rst``, ``moire_lookup_place.rst``,
-``moire_lookup_route.rst`` and ``moire_l1d_place.rst`` in this folder.
+``moire_lookup_route.rst``, ``moire_l1d_place.rst`` and ``moire_l1d_cts.rst``
+in this folder. From top run 16 on, overflow is the router's total after 20
+rounds at global route, and the top's cts hold is before any hold repair.

@@ -199,13 +199,21 @@ Run    Stage        WNS (ps)   TNS (ps)    FF hold    Skew (ps)     Hold buffers
 8      cts          -20.3      -297        -4.7       125.3         5,184
 8      groute 1     -144.8     -39,634     -49.4      n/r           806
 8      groute 2     -56.9      n/r         n/r        n/r           243
+8b     groute 2     -289.7     -21,527     -92.9      n/r           n/r
 =====  ===========  =========  ==========  =========  ============  ============
 
 Skew is the tree's spread at SS from the stage's clock report. The groute
 rows are after the first and second rounds of repair on the global route's
 parasitics. The second round's legalization, limited to 20 um in a row and
-40 um in all, failed (DPL-0036), and the global routing stage now legalizes
-both rounds within 40 um and 90 um.
+40 um in all, failed (DPL-0036) with -56.9 ps from the repair itself. Run 8b
+legalized both rounds within 40 um and 90 um, and the moves undid both
+repairs: -289.7 ps at SS and -92.9 ps of hold at FF, with setup failing at
+FF too (-123.6 ps). The bank holds 63% of its core after the tree's 5,184
+hold buffers, which are mostly on scan paths between registers of different
+clock groups, so every round of repair ends in long legalization moves. Its
+detailed route was started from run 8b under a floor of -300 ps, so that the
+first full pass has a routed bank. Stitching the chains within clock groups
+would remove most of those hold buffers, and is the next change to the bank.
 
 7. Not Checked
 ==============

@@ -66,3 +66,33 @@ lookup's foot would shorten every chain by about 200 um. The bank's own
 insertion, raised by its leaf balance to a target of 435 ps, sets the rest.
 The top's tree has to be rebuilt with its gated groups balanced at both
 corners (by wire length, not by buffer chains) before hold can be repaired.
+
+3. Global Route
+===============
+
+Tree 4 was routed globally on M2 to M8 (M8 at no capacity), with 20 rounds
+of overflow removal instead of five (52 min 42 s on four threads)::
+
+    Total          9236538       2753942           29.82%             4 /  1 / 662
+    Global route overflow over the banks, one wire on M7: 0 gcells
+    Global route overflow elsewhere: 651 gcells
+
+The extra rounds cleared the M7 columns over the south banks, but only by
+moving wires onto the lookup: 622 of the 651 gcells are horizontal, over the
+lookup, where no horizontal layer exists, so the stage stopped before repair
+and detailed routing, as it must. Over the lookup lie 45 nets. Two are the
+root nets of the clock trees (``clknet_0_clk``, ``clknet_0_ring_clk``, 87
+gcells each): the tree builder put the core clock's root buffer in the east
+side channel with its driver, a repair buffer, in the west one. Others are
+repair buffers' nets between the strip and a side channel that took the L
+over the lookup. The rest, 24 lane nets and the store nets of the north banks
+(``u_bank1/st_data[216]``), left their M7 columns over a south bank for a
+detour through the lookup at y of 107 to 194 um. The router counts an
+overflow over the lookup at the same cost as one on M7, so more rounds only
+trade one for the other.
+
+The next run needs M7 capacity over the south banks in the router's count:
+the top's M7 straps over the south banks at twice their pitch (about 7% of
+M7 there, against one wire in twenty columns), a placement rule that keeps
+the clock root and repair buffers from straddling the lookup, and the clock
+port at the lookup's foot (section 2).

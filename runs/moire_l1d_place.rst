@@ -352,10 +352,8 @@ M6 obstructions taken away, so no setting found here changes it.
 8. Not Checked
 ==============
 
-Clock tree, detailed routing, DRC, hold with a built tree, extracted timing,
-the shift mode and IR drop were not run on the top, and its stage scripts
-for them (``flow/top``) have not run yet. Every run here used the
-partitions' views from their placed databases, not the routed views. The
-global routes were cut at five rounds of overflow removal, so the overflow
-left by run 13 is not yet known to clear. The floorplan checker was not run
-on runs 6 to 13.
+Detailed routing, DRC, extracted timing, the shift mode and IR drop were
+not run on the top. Its clock tree and global route (on placement run 16)
+are in the top's clock tree record. Every placement here used the
+partitions' views from their placed databases. The floorplan checker was not
+run on runs 6 to 16.

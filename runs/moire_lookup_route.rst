@@ -138,12 +138,58 @@ and ``lvs``, ``equiv``, ``rtl``, ``crossings``, ``constrained``, ``sdc``,
 ``exceptions``, ``power`` (93.4 mW), ``mutants`` and ``bench`` passed. The
 port skew was 22.4 ps and the clock latency 274.1 ps.
 
-6. Not Checked
+6. Run 9
+========
+
+Run 9 routes the lookup placed with the B0 hook fixes (placement record,
+run 9). Global routing now repairs in two rounds, and the second took setup
+at SS from -46.6 ps to -14.9 ps. The detailed router took 34 min 35 s on four
+threads and ended with no marker. The final database holds 25,578 logic cells
+(10.7% SLVT) at 61% of the core. The own hook check finds all four B0 hooks
+in it::
+
+    HOOK CHECK PASS: every B0 hook is in build/moire_lookup/8_final.odb
+
+The hook buffers had been made dont_touch at the floorplan, before the grid's
+supply rules existed, and ``global_connect`` passes over dont_touch cells, so
+the first whole run failed ``grid`` on their four supply pins and could not
+count their current in ``ir``. The final stage now joins them. The second
+whole run (``signoff run signoff/moire_lookup.toml --record``) gives SIGNOFF
+FAIL with 23 checks passed, ``drc``, ``lvs``, ``grid``, ``routing``,
+``gatesim``, ``coverage``, ``mutants`` and ``bench`` among them. What failed
+is listed below.
+
+=============  ==============================================================================
+Check          Result
+=============  ==============================================================================
+slack          Setup -35.1 ps at SS on 62 endpoints (``u_miss.record_valid[0]`` to
+               ``s1_request[12]``), output setup -20.2 ps on 13 ``lk_word_offset`` pins,
+               hold -0.25 ps at FF on one scan path between spare ``ring_clk`` flops.
+electrical     Slew on 5 pins at SS, worst 349.2 ps against 320 ps.
+ir             Static drop 2.92% on VSS and 2.82% on VDD at the replay payload macro
+               ``u_replay.g_group[0].g_column[2].u_payload``, against 1.5%.
+clocks         Clock slew 164.8 ps against 60 ps at TT on 17 spare ``ring_clk`` flops.
+=============  ==============================================================================
+
+Power is 93.4 mW and the wire length 206,191 um.
+
+7. ECO Attempt
 ==============
 
-The ECO stage on the routed database was not built, because incremental
-global routing of a saved database stopped with GRT-0228 on the bank. The
-``lk_word_offset`` leaf, the spare ``ring_clk`` leaf and the second repair
-round at global route (section 3) are the next steps. The routed views were
-written but not yet read by the top. The clock tree figures rest on one
-extracted SPEF for both corners.
+An ECO stage on the routed database (``flow/scripts/eco.tcl``, ``make
+eco-lookup``) extracts the routed parasitics, removes the fillers, repairs
+slew, setup and hold within an incremental global route, takes the wires off
+every net of a new, moved or resized cell, and routes in detail again. On run
+9 it inserted two buffers, resized 22 cells and rerouted 110 nets, but its
+detailed route reached 598,258 markers at 60% of its first pass, against
+3,180 at the same point of the full route, and was stopped. It stays out of
+the chain to the final stage until that is understood.
+
+8. Not Checked
+==============
+
+The timing misses were not repaired after routing, because the ECO stage did
+not route (section 7). The ``lk_word_offset`` leaf, the spare ``ring_clk``
+leaf and the grid at the replay payload macros are open. The routed views
+were written but not yet read by a routed top. The clock tree figures rest on
+one extracted SPEF for both corners.

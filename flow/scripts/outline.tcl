@@ -11,13 +11,13 @@ set site         [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getSite]
 set site_width   [ord::dbu_to_microns [$site getWidth]]
 set row_height   [ord::dbu_to_microns [$site getHeight]]
 
-# Core areas at the start utilization, frozen with the RTL. Each is its
-# level's synthesized cell area (synthesis buffers left out, flops at the area
-# of their scan twins), plus the spares, plus its macros, over the start
-# utilization, from the synthesis of the RTL before the bank's slots were
+# Each level's synthesized cell area (synthesis buffers left out, flops at
+# the area of their scan twins) with 2% spares, plus its macros, in um2. Both
+# were frozen with the RTL, from the synthesis before the bank's slots were
 # gated in groups.
-set bank_area    27415.271
-set lookup_area  10978.379
+set utilization  0.56
+set bank_area    [expr {15352.55176 / $utilization}]
+set lookup_area  [expr {6147.89224 / $utilization}]
 
 # -----------------------------------------------------------------------------
 # Bank height

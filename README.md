@@ -13,11 +13,14 @@ macros) and the top `moire_l1d`, 46 macros in all.
 
 ![Placed top level, partitions grey](runs/moire_l1d_place.png)
 
-The design is **not signed off**. Every level is synthesized at full size and
-placed on its designed floorplan within the placement timing goal. The
-lookup and the bank have been taken through clock trees, routing, GDS and a
-first whole `signoff` run; the top is placed and judged by global route, and
-its clock tree, routing and sign-off are still open.
+The design is **not signed off**. The RTL is frozen at commit efe5767. Every
+level is synthesized at full size and placed on its designed floorplan. The
+lookup is routed to GDS, repaired by an ECO stage on its routed database and
+signed off whole in both modes, with its misses listed. The bank (slots gated
+in groups since the freeze) is in detailed routing from a global route that
+misses setup by 290 ps. The top has its clock tree and a global route that
+leaves 662 of overflow over the lookup, so its detailed route, GDS and
+sign-off are still open.
 
 ## Targets and results
 
@@ -29,7 +32,7 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS (placed, goal within 5%) | -56 ps at placement | bank -20.7 ps, lookup -4.6 ps, top +33.8 ps (-3.1 ps on global-route wires) | bank run 7, lookup run 9, top run 13 |
-| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | bank -142.9 ps (outputs), -68.9 ps (registers), hold -47.9 ps; lookup -51.0 ps, hold +2.3 ps | bank run 6, lookup run 8 |
+| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -35.1 ps (registers), -20.2 ps (outputs), hold -0.25 ps; bank -142.9 ps (outputs), -68.9 ps (registers), hold -47.9 ps before the freeze | lookup run 9, bank run 6 |
 | Throughput, sustained load hits | at least 990 lines per 1,000 cycles | 1000 | testbench `workload` |
 | Load-hit latency | at most 8 cycles | 7 | testbench `workload` |
 | Store rate against a stalling NoC | not given | 897 lines per 1,000 cycles | testbench `wt_stall` |
@@ -38,8 +41,8 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Partition utilization at start | 56% | bank 56.1%, lookup 56.0% | bank run 4, lookup run 6 |
 | SLVT share | at most 25% of cells | bank 6.9%, lookup 13.2%, top 18.6% | bank run 4, lookup run 6, top run 13 |
 | Spare cells | at least 2% of cell area, within 25 um | bank 2.3%, 17.8 um; lookup 2.1%, 13.6 um (placed) | bank run 4, lookup run 6 |
-| Static IR drop | 1.5% per level | bank 0.71%, lookup 2.92% | bank run 6, lookup run 8 |
-| DRC and LVS | no error beyond a stock block's | bank and lookup pass; one router marker left in the lookup | bank run 6, lookup run 8 |
+| Static IR drop | 1.5% per level | lookup 2.92%; bank 0.71% before the freeze | lookup run 9, bank run 6 |
+| DRC and LVS | no error beyond a stock block's | lookup passes with no router marker; bank passed before the freeze | lookup run 9, bank run 6 |
 
 Cell counts at the first synthesis, against the specification's estimates:
 bank 27,349 logic cells (20,000), lookup 19,809 at a replay depth of 24
@@ -53,30 +56,42 @@ Closed:
   the two Murphi protocol models (`models/`, `make model`), and directed
   tests for every case of a second review of the plan, all of which the
   design handles (findings S1 to S3, P1, P2, M1).
-- RTL of every level at full size, and a self-checking top-level testbench
-  of twelve runs that pass on the RTL, with a probe build that adds checks
-  inside the lookup (`tb/probes.sh`). Mutants pass their bars at every
-  level; coverage reaches 99.8% of lines and 99.5% of branches.
+- RTL of every level at full size, frozen at commit efe5767 after the last
+  changes that the routed runs called for: the NoC request stage derives
+  its readies from registers (design review I3), and each bank buffer slot
+  is gated in eight groups of neighbouring bits. A self-checking top-level
+  testbench of twelve runs passes on the RTL, with a probe build that adds
+  checks inside the lookup (`tb/probes.sh`). Mutants pass their bars at
+  every level, and coverage, now part of CI, passes at every level (bank
+  100% of lines and branches, lookup 99.7% and 99.7%). The gate-level
+  simulations of both partitions pass on their synthesized and final
+  netlists.
+- Every B0 hook is present in the routed lookup (`make hook-check`).
 - Synthesis and placement of every level within the timing goal. The top's
   route at placement fell from 748,084 to 3,943 of overflow once the router
   was given M7 over the partitions and the bank's pins were spread
   (`runs/moire_l1d_place.rst`, section 6).
 
 Open:
-- The bank and the lookup are routed to GDS and signed off whole in both
-  modes, but `signoff` fails them (`signoff/pending` lists every miss with
-  its figure): setup and hold at SS and FF, clock slew and port skew,
-  electrical slew, the lookup's static drop and one routing marker, the
-  gate-level simulation and the coverage build's `victim` run
-  (`runs/moire_bank_route.rst`, `runs/moire_lookup_route.rst`).
-- The top's clock tree, routing, GDS and whole `signoff` run. Its stage
-  scripts are in `flow/top/` and have not been run. The top must be placed
-  again on the routed partitions' views.
-- The routed bank and lookup predate the bank's spread pins and the lookup's
-  B0 hook fixes (design review I4), which the committed floorplan and RTL
-  hold, so both partitions must be routed again.
-- The write-through and miss ready loop (design review I3) misses its
-  budgets in the project's flat timing and needs an RTL change.
+- The lookup fails `signoff` on setup (-35.1 ps), output setup (-20.2 ps),
+  hold (-0.25 ps), slew on five pins, the spare `ring_clk` leaf's clock slew
+  and a static drop of 2.92% at a replay payload macro
+  (`runs/moire_lookup_route.rst`, section 6). The ECO stage on the routed
+  database (`make eco-lookup`) does not route yet (section 7 there).
+- The bank of the frozen RTL is in detailed routing from a global route at
+  -289.7 ps, because each round of repair ends in long legalization moves at
+  63% utilization with 5,184 hold buffers on scan paths between clock groups
+  (`runs/moire_bank_route.rst`, section 6). Chains stitched within clock
+  groups are the next change.
+- The top: its clock tree feeds the partitions by chains of their own, but
+  its own gated groups arrive up to 180 ps after the mean at FF, so hold is
+  not repaired (-177.4 ps, -187 ns in all), and its global route leaves 662
+  of overflow, wires that detour over the lookup where no horizontal layer
+  exists (`runs/moire_l1d_cts.rst`). Detailed routing, GDS and its whole
+  `signoff` run have not been done, and `make signoff` stops there.
+- The own checks that need every level's final database (flat timing, clock
+  trees, scan shift of the final netlists, utilization at the end) wait for
+  the routed top.
 - Five mutant survivors, each explained in the specification, section 13.1
   (equivalent at the ports, or a ring outcome that the interface leaves to a
   register's reset).
@@ -94,7 +109,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the project's own OpenROAD stages in
 | `make test` | the checks that run on every landing (`.ci/run` calls it) |
 | `make model` | the two Murphi protocol models (Debian package `rumur`) |
 | `make place-bank`, `make place-lookup`, `make place-top` | synthesis to a placed database of each level, in `build/` |
-| `make cts-top`, `make route-top`, `make gds-top` | the top's clock tree, routing and GDS, on the partitions' views in `TOP_VIEWS_DIR` |
+| `make gds-bank`, `make gds-lookup`, `make views-bank`, `make views-lookup` | a partition's clock tree, routing, final database, GDS and routed views |
+| `make eco-bank`, `make eco-lookup` | timing repair on a partition's routed database (does not route yet) |
+| `make cts-top`, `make route-top`, `make gds-top` | the top's clock tree and routing on the partitions' views after their trees (`TOP_VIEWS_DIR`), and its final stage and GDS on their routed views |
 | `make own-checks` | the project's own checks of the implementation (flat timing, clock trees, utilization, B0 hooks, scan shift, SLVT share, spare cells) |
 | `make signoff` | every level to GDS, `signoff` whole on each, and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
