@@ -173,6 +173,20 @@ clocks         Clock slew 164.8 ps against 60 ps at TT on 17 spare ``ring_clk`` 
 
 Power is 93.4 mW and the wire length 206,191 um.
 
+The project's own checks of the final database (``FINAL=1``) gave the
+results below.
+
+==================  ======  ====================================================================
+Check               Result  Figures
+==================  ======  ====================================================================
+vt-share            pass    SLVT 10.65% of 25,611 cells, limit 25%
+clock-tree          pass    core_clk 3,912 sinks, 157.2 to 194.5 ps at FF; ring_clk spread 80.7 ps
+scan-shift          pass    3 chains (1,948, 1,950 and 93 flops), no mismatch
+spare-report        fail    spares 1.83% of the cell area against 2%, 70 of 90 spare flops on
+                            leaf clock nets, farthest logic cell 14.7 um
+hook-check          pass    all four B0 hooks
+==================  ======  ====================================================================
+
 7. ECO Attempt
 ==============
 
