@@ -33,6 +33,7 @@ moire_bank     7    groute       -225.6     -33,038    -70.3     0              
 moire_bank     8    placed       -32.3      -327       +11.9     0.10             n/a    260.55 x 108.27
 moire_bank     8    cts          -20.3      -297       -4.7      n/a              n/a    260.55 x 108.27
 moire_bank     8    groute       -289.7     -21,527    -92.9     0                n/a    260.55 x 108.27
+moire_bank     8    final        -366.2     -60,006    -109.2    0                0      260.55 x 108.27
 moire_lookup   1    placed       -87.7      -2,523     +22.3     0.10             n/a    see record
 moire_lookup   2    placed       -161.1     -347       +12.4     0.10             n/a    see record
 moire_lookup   3    placed       -159.6     -258       +12.3     0.10             n/a    see record

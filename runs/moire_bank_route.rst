@@ -7,7 +7,8 @@ tree, global and detailed routing, the final database with extracted
 parasitics, GDS, the routed views for the top and a whole ``signoff`` run in
 the functional and shift modes. Timing below is at SS for setup and FF for
 hold, with propagated clocks, and rests on the typical-only SRAM models
-derated 10%. The routed bank is shown below (M2 to M6).
+derated 10%. The routed bank of run 8b (section 6), with its slots gated in
+groups, is shown below (M2 to M6).
 
 .. image:: moire_bank_final.png
 
@@ -214,6 +215,18 @@ clock groups, so every round of repair ends in long legalization moves. Its
 detailed route was started from run 8b under a floor of -300 ps, so that the
 first full pass has a routed bank. Stitching the chains within clock groups
 would remove most of those hold buffers, and is the next change to the bank.
+
+The detailed route of run 8b took 1 h 09 min on six threads and ended with
+no marker and no antenna violation. Its final stage (one extracted SPEF for
+both corners) reads::
+
+    final SS setup wns   -366.2 tns   -60005.8 hold wns   -104.7 tns    -1354.3
+    final FF setup wns   -174.5 tns     -174.5 hold wns   -109.2 tns    -4893.4
+
+The worst paths run from ``held_way[1]``, the way register of a partial
+store's write slot, to the enables of the data macros (-366.2 ps). The bank
+has 45,695 logic cells (7.8% SLVT) at 63% of its core. Its GDS and routed
+views were written; no whole ``signoff`` run has been made on it yet.
 
 7. Not Checked
 ==============

@@ -96,3 +96,8 @@ the top's M7 straps over the south banks at twice their pitch (about 7% of
 M7 there, against one wire in twenty columns), a placement rule that keeps
 the clock root and repair buffers from straddling the lookup, and the clock
 port at the lookup's foot (section 2).
+
+A global route of tree 4 with every other pair of the top's M7 straps taken
+away (54 straps, M7 resources 2.69 million against 2.51 million) was started
+to judge the first of these, and had not finished its 20 rounds of overflow
+removal after 80 minutes, so it gave no figure.

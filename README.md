@@ -15,10 +15,10 @@ macros) and the top `moire_l1d`, 46 macros in all.
 
 The design is **not signed off**. The RTL is frozen at commit efe5767. Every
 level is synthesized at full size and placed on its designed floorplan. The
-lookup is routed to GDS, repaired by an ECO stage on its routed database and
-signed off whole in both modes, with its misses listed. The bank (slots gated
-in groups since the freeze) is in detailed routing from a global route that
-misses setup by 290 ps. The top has its clock tree and a global route that
+lookup is routed to GDS and signed off whole in both modes, with its misses
+listed. The bank of the frozen RTL (slots gated in groups) is routed to GDS
+with no router marker but misses setup by 366 ps and hold by 109 ps, and has
+no whole sign-off run yet. The top has its clock tree and a global route that
 leaves 662 of overflow over the lookup, so its detailed route, GDS and
 sign-off are still open.
 
@@ -78,11 +78,13 @@ Open:
   and a static drop of 2.92% at a replay payload macro
   (`runs/moire_lookup_route.rst`, section 6). The ECO stage on the routed
   database (`make eco-lookup`) does not route yet (section 7 there).
-- The bank of the frozen RTL is in detailed routing from a global route at
-  -289.7 ps, because each round of repair ends in long legalization moves at
-  63% utilization with 5,184 hold buffers on scan paths between clock groups
-  (`runs/moire_bank_route.rst`, section 6). Chains stitched within clock
-  groups are the next change.
+- The bank of the frozen RTL (run 8b) is routed with no marker, but its
+  final stage reads -366.2 ps of setup at SS and -109.2 ps of hold at FF,
+  because each round of repair ends in long legalization moves at 63%
+  utilization with 5,184 hold buffers on scan paths between clock groups
+  (`runs/moire_bank_route.rst`, section 6). Its whole `signoff` run has not
+  been made; the rows of `signoff/pending` for the bank still carry run 6.
+  Chains stitched within clock groups are the next change.
 - The top: its clock tree feeds the partitions by chains of their own, but
   its own gated groups arrive up to 180 ps after the mean at FF, so hold is
   not repaired (-177.4 ps, -187 ns in all), and its global route leaves 662
