@@ -810,6 +810,9 @@ bank       ``sector_hit`` stuck at 1 in the load-hit read         A bank outside
                                                                   the mask, so the lanes stay zero
 bank       write-through read pointer bit 3 inverted at output    Delays the head WRITE one cycle when a buffer holds eight
                                                                   entries; the interface does not time WRITEs
+bank       clock of one write-through entry's gate inverted       The group is written half a cycle early from inputs that
+                                                                  are stable through the cycle, and an entry is read only
+                                                                  in cycles after the one that writes it
 top        ring ``ack_core`` hold term stuck                      Differs only for a 1-cycle core reset 27 or 28 cycles
                                                                   after the ring samples, where the answer is the no-error,
                                                                   zero-data outcome that Interface section 8.4 allows

@@ -64,6 +64,7 @@ moire_l1d      15   placed       -58.6      -361       +12.3     2,740          
 moire_l1d      16   placed       -130.2     -259       +12.4     2,974            n/a    591.84 x 295.92
 moire_l1d      16   cts          -88.7      -2,259     -177.4    n/a              n/a    591.84 x 295.92
 moire_l1d      16   groute       n/r        n/r        n/r       662              n/a    591.84 x 295.92
+moire_l1d      16b  groute       n/r        n/r        n/r       264              n/a    591.84 x 295.92
 =============  ===  ===========  =========  =========  ========  ===============  =====  ===================
 
 n/r: not reported in that run. n/a: not applicable at that stage.

@@ -228,7 +228,31 @@ store's write slot, to the enables of the data macros (-366.2 ps). The bank
 has 45,695 logic cells (7.8% SLVT) at 63% of its core. Its GDS and routed
 views were written; no whole ``signoff`` run has been made on it yet.
 
-7. Not Checked
+7. Sign-off of Run 8b
+=====================
+
+The whole ``signoff`` run on run 8b (both modes, four cores, 41 min) failed
+on slack, with clocks and electrical open, and passed its other 24 checks,
+among them drc, lvs, grid, ir, equiv, gatesim, coverage and mutants::
+
+    fail setup/func/SS: -0.36621 ns, held_way[1]$_DFF_P_/QN to gen_way[1].gen_half[1].u_sram.u_macro/wd_in[81]; 857 of 12419 endpoints miss
+    fail hold/func/FF: -0.080966 ns, fill_data[125] to u_fill_buffer.gen_slot[1].stored[125]$_DFF_P_/D; 219 of 12419 endpoints miss
+    fail slew/func/SS: 551 pins over; worst output12788/A 1.026 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.20444 ns (at most 0.05555), 189 of 5161 port registers over
+    SIGNOFF FAIL moire_bank (not signed off): 24 passed; failed: slack, record; open: clocks, electrical
+
+Its figures went into ``signoff.csv``. The record check failed only on the
+pending row that stood for the missing run, which is now removed, and the
+other rows now carry run 8b's figures. Run 8b is worse than run 6 on every
+timing figure (section 5). The slew misses come from detailed routing: the
+global-route database read only five pins over its limit on placement
+parasitics, while the routed one has 551, most on clock-gate enables that
+span the bank. The mutant check left two survivors, ``sector_hit`` stuck at
+1 in the load-hit read (already listed in the plan, section 13.1) and one
+write-through entry's gate clock inverted, which is equivalent at the ports
+and now listed there too.
+
+8. Not Checked
 ==============
 
 The timing misses were not repaired after routing. A second round of repair at

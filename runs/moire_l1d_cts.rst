@@ -101,3 +101,31 @@ A global route of tree 4 with every other pair of the top's M7 straps taken
 away (54 straps, M7 resources 2.69 million against 2.51 million) was started
 to judge the first of these, and had not finished its 20 rounds of overflow
 removal after 80 minutes, so it gave no figure.
+
+4. Global Route with M7 Counted in Full
+=======================================
+
+The router's own count of M7 over the partitions was 44% of the tracks,
+with or without the top's straps. The cause is its treatment of transition
+layers: a layer whose default via is nearly as wide as its pitch (VIA67 is
+54 nm on M7's 64 nm pitch) has its capacity halved over every obstruction of
+the layer below it, and each partition's abstract blocks all of M6. No top
+wire drops a via into a partition, so the halving models nothing here. The
+stage now counts M7 at twice its derated capacity (a layer adjustment of
+-1.0), which gives the full tracks over the partitions less the straps, and
+twice them in the strips, where M7 is not the binding layer.
+
+The same tree 4 was routed again with this count (run 16b, 17 min 30 s of
+routing on six threads)::
+
+    M7             5014284        835251           16.66%             0 /  0 /  0
+    Total         11743680       2482575           21.14%             2 /  0 / 264
+    Global route overflow elsewhere: 261 gcells
+
+The north banks' buses no longer leave their columns, and every overflowing
+gcell left is on one of three nets that cross the lookup horizontally, 87
+gcells each: the root nets of both clock trees (``clknet_0_clk`` from the
+east side channel to the west one at y = 153 um, ``clknet_0_ring_clk`` at
+y = 167 um) and ``net9065``, a buffered clock wire at the lookup's north
+edge. The stage stopped before repair, as it must. The signal routing is no
+longer the problem; the tree is.

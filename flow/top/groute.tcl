@@ -19,20 +19,25 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The router takes the top routing layer over a partition as blocked, because
 # the layer under it is, so M8 joins the range with no capacity and M7 keeps
 # its tracks over the banks. The reserve for pin access stays on M2 to M6.
+#
+# M7 is also one of the router's transition layers: its default via to M6 is
+# as wide as its pitch, so the router halves M7's capacity over every M6
+# obstruction, which is the whole of each partition (the 44% of M7's tracks
+# that global route counted there, top runs 16 and 17). No top wire drops a
+# via into a partition, so the halving has no cause here, and M7 is counted
+# at twice its derated capacity: the full tracks over the partitions, less
+# the top's straps, and twice them in the strips, where the horizontal layers
+# bind long before M7 does.
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M7 -1.0
 set_global_routing_layer_adjustment M8 1.0
 
 pin_access
 
-# Over a partition the router counts 44% of M7's tracks: without the top's
-# straps M7 has 2.88 million resources against 4.79 million by track count,
-# while M3 and M5, which the partitions block, keep exactly their share of
-# the strips. The north banks' lane and store buses (1,312 wires a bank)
-# cross the south banks on M7 at about three a gcell, against a counted
-# capacity of four, so the router leaves some columns one wire over. Such
-# overflow is accepted, and any other stops the run before detailed routing.
+# The north banks' lane and store buses (1,312 wires a bank) cross the south
+# banks on M7, so some columns there may stay one wire over. Such overflow is
+# accepted, and any other stops the run before detailed routing.
 global_route -allow_congestion -congestion_iterations 20 -verbose \
   -congestion_report_file $reports/7_route_congestion.rpt
 

@@ -94,7 +94,7 @@ Open:
 - The own checks that need every level's final database (flat timing, clock
   trees, scan shift of the final netlists, utilization at the end) wait for
   the routed top.
-- Five mutant survivors, each explained in the specification, section 13.1
+- Six mutant survivors, each explained in the specification, section 13.1
   (equivalent at the ports, or a ring outcome that the interface leaves to a
   register's reset).
 - The B0 ECO.
