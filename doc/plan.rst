@@ -531,11 +531,15 @@ placement missed timing by 87.7 ps on the wire from those macros to the
 9.1 Clock distribution
 ----------------------
 
-``clk`` enters at the centre of the south edge. The top's tree runs along the
-south strip, feeds the lookup's clock pin at its south end and the banks'
-clock pins on their lookup side through the vertical channels, and reaches
-the north strip through the channels. Each partition builds its own tree, and
-the top balances its sinks against the partitions' insertion delays. Port
+``clk`` enters at the centre of the south edge, beside the lookup's foot. Each
+strip has a tree of its own from a root buffer in the strip, and the north
+strip's root is fed by a trunk up the lookup's east channel. Every clock gate
+of the top drives a tree of its own, and each gated group and each leaf of
+ungated registers is delayed by buffers until it meets the latest group.
+Buffer chains from the port feed the lookup's clock pin at its south end and
+the banks' clock pins on their lookup side, each padded until the
+partition's registers meet the mean of the top's registers. Each partition
+builds its own tree. Port
 registers of the partitions are checked for skew by sign-off. ``ring_clk``
 enters on the west edge and serves only the ring stages in the north strip and
 at the lookup's north end.

@@ -65,6 +65,9 @@ moire_l1d      16   placed       -130.2     -259       +12.4     2,974          
 moire_l1d      16   cts          -88.7      -2,259     -177.4    n/a              n/a    591.84 x 295.92
 moire_l1d      16   groute       n/r        n/r        n/r       662              n/a    591.84 x 295.92
 moire_l1d      16b  groute       n/r        n/r        n/r       264              n/a    591.84 x 295.92
+moire_l1d      17   cts          -58.0      -478       -165.8    n/a              n/a    591.84 x 295.92
+moire_l1d      18   cts          -138.4     -2,978     -131.9    n/a              n/a    591.84 x 295.92
+moire_l1d      18   groute       -147.9     -7,091     -210.2    0                n/a    591.84 x 295.92
 =============  ===  ===========  =========  =========  ========  ===============  =====  ===================
 
 n/r: not reported in that run. n/a: not applicable at that stage.
@@ -73,4 +76,5 @@ The records are ``moire_bank_place.rst``, ``moire_bank_cts.rst``,
 ``moire_bank_route.rst``, ``moire_lookup_place.rst``,
 ``moire_lookup_route.rst``, ``moire_l1d_place.rst`` and ``moire_l1d_cts.rst``
 in this folder. From top run 16 on, overflow is the router's total after 20
-rounds at global route, and the top's cts hold is before any hold repair.
+rounds at global route, and the top's cts hold is before any hold repair up
+to run 17; run 18 repairs hold at the tree stage.

@@ -252,8 +252,61 @@ span the bank. The mutant check left two survivors, ``sector_hit`` stuck at
 write-through entry's gate clock inverted, which is equivalent at the ports
 and now listed there too.
 
-8. Not Checked
-==============
+8. ECO on Run 8b
+================
+
+The ECO stage was tried on run 8b with every signal wire removed after the
+repair and the whole bank routed again, since the incremental global route
+had left the lookup with 598,258 markers (lookup routing record, section 7).
+On the extracted parasitics, repair fixed 160 slew violations and took setup
+TNS at SS from -28.7 ns to -2.2 ns, but its worst path (the write-through
+read pointer to ``wt_data[100]``) stayed at -322.9 ps, and hold repair added
+1,949 buffers. Legalizing them within 20 by 40 um failed (DPL-0036); within
+40 by 90 um it passed. The new global route then read::
+
+    eco_groute SS setup wns   -551.2 tns  -647677.2 hold wns   -124.5 tns    -2577.1
+    eco_groute FF setup wns    -69.9 tns     -346.2 hold wns   -132.6 tns   -38984.5
+    [INFO GRT-0018] Total wirelength: 677758 um
+
+against 529,415 um at run 8b's first global route, so the run was stopped
+before detailed routing and the ECO script kept its incremental form. The
+repaired cells moved by up to 90 um at 63% utilization, and the clock nets
+were routed again with the rest, which this run did not separate. An ECO
+that keeps the routed clock nets and the guides of untouched nets is still
+to be written.
+
+9. Run 9: Chains by Clock Gate
+==============================
+
+Most of run 8's 5,184 hold buffers sat on scan links between flops of
+different clock gates: a chain cut by location passed from one gate's tree
+to another's at almost every link, and each such link carried the skew
+between two trees. Run 9 stitches the flops of each clock net together (the
+bank's chains set ``chain_by_gate``), so that each chain crosses between
+gates once a gate. Chain count and lengths are unchanged (2,828 and 2,827
+flops). The tree is the same builder's, and the figures below are at the
+clock tree stage with placement parasitics::
+
+    run 8:  [INFO RSZ-0046] Found 5489 endpoints with hold violations.
+            [INFO RSZ-0032] Inserted 5184 hold buffers.
+    run 9:  [INFO RSZ-0046] Found 2089 endpoints with hold violations.
+            [INFO RSZ-0032] Inserted 376 hold buffers.
+
+=====  =========  =========  =========  =========  ============  =============
+Run    Setup SS   TNS SS     Hold SS    Hold FF    Hold buffers  Arrival at SS
+=====  =========  =========  =========  =========  ============  =============
+8      -20.3      -297       +12.3      -4.7       5,184         418.7 to 478.6
+9      -13.6      -95        +11.6      -4.4       376           408.0 to 470.0
+=====  =========  =========  =========  =========  ============  =============
+
+At global route, before repair, run 9 read -139.6 ps of setup and -50.3 ps
+of hold at FF, and after the first round of repair -193.8 ps of setup
+(-48.6 ns in all) with hold at -9.5 ps, from 412 hold buffers, against
+run 8's -144.8 ps and -49.4 ps. Run 9 was built in a scratch copy of the
+repository while the top used run 8b, and is not yet the bank of record.
+
+10. Not Checked
+===============
 
 The timing misses were not repaired after routing. A second round of repair at
 global route needs the global route of the same session, and the saved one

@@ -129,3 +129,98 @@ east side channel to the west one at y = 153 um, ``clknet_0_ring_clk`` at
 y = 167 um) and ``net9065``, a buffered clock wire at the lookup's north
 edge. The stage stopped before repair, as it must. The signal routing is no
 longer the problem; the tree is.
+
+5. Trees of Runs 17 and 18
+==========================
+
+Run 16 took its clock port at x = 61 um and a tree over the whole die,
+whose root lay on the lookup. Its branch points fell inside the partitions
+and were legalized into the side channels: the west branch ran from the die
+centre up the west channel to y = 210 um and back down to the south strip,
+so the west sector registers arrived 155 ps after the east ones at SS, and
+the top's registers split into two groups 160 ps apart. Runs 17 and 18 share
+a new placement with the clock port at the lookup's foot (x = 309.4 um) and
+build the top's tree in parts: one tree per strip from a root buffer in the
+strip (the north root fed up the lookup's east channel), and one per clock
+gate below it. The partitions' chains are as before.
+
+Run 17 then moved each gate up its strip's tree until its registers met the
+strip's free registers (the two rounds reported every gate within 30 ps).
+Hanging ten gates on one root net loaded it with wire across the whole strip,
+and the groups came out 160 ps apart at FF again. Run 18 instead delays every
+group to the latest one: a gate by buffers ahead of its clock pin, and the
+free registers of each leaf by a buffer of their own, counting SS and FF
+together. Hold is repaired at the tree stage in run 18, up to 30% of the
+cells in buffers.
+
+====================================  ===========  ===========  ==========  ==========
+Tree (placement parasitics)           Setup SS     Hold SS      Hold FF     Hold TNS FF
+====================================  ===========  ===========  ==========  ==========
+17, gates moved up, tree              -205.4       -192.3       -131.3      -106.7 ns
+17, after setup repair                -58.0        -233.0       -165.8      -160.6 ns
+18, groups delayed, tree              -368.3       -220.7       -171.5      -132.3 ns
+18, after setup and hold repair       -138.4       -136.6       -131.9      -12.3 ns
+====================================  ===========  ===========  ==========  ==========
+
+In run 17, hold repair stopped at its limit of 20% (6,920 buffers) at
+-139.6 ps and -57 ns, so that run was not routed. In run 18 the registers of
+each strip lie within 40 ps of each other at SS (885 to 955 ps), but at FF the
+north strip's groups arrive about 100 ps after the south strip's (660 to 700
+ps against 550 to 620 ps): the north path runs through the 280 um trunk, whose
+wire delay shrinks less from SS to FF than the south strip's padding buffers.
+Its worst hold paths are scan paths between spare flops (spare5 and spare6,
+-131.9 ps at FF), whose clock arrivals still spread from 514 to 800 ps at FF,
+and which hold repair left unmended (RSZ-0064).
+
+6. Global Route of Run 18
+=========================
+
+The first global route of run 18 ended with 174 overflowing gcells, all on
+two nets of the ``ring_clk`` tree: the tree's sinks include the spare
+``ring_clk`` flops in the south strip, so its root lay in the lookup's east
+channel and its first branch crossed to the west one. The stage now moves the
+driver of any clock net with loads in both side channels into the nearer
+strip, over the lookup's middle; here that was the root,
+``clkbuf_0_ring_clk``. The second route, with that move, ended with no
+overflow at all (the router then writes no congestion report, and the
+stage's check read the old one, so that run was resumed from its saved
+database)::
+
+    Total         11743496       2516207           21.43%             0 /  0 /  0
+
+On the routed clock nets the tree's balance did not hold. The trunk to the
+north strip is routed on M7, which the tree stage's clock wire model (M5)
+overstates, so every north strip group arrived about 170 ps earlier than at
+the tree stage and the south strip's about 40 ps later::
+
+    groute SS setup wns   -147.9 tns    -3781.4 hold wns   -259.4 tns  -216063.6
+    groute FF setup wns     50.0 tns        0.0 hold wns   -210.2 tns  -156034.7
+
+=========================================  ===========  ==========  ===========
+Group (mean arrival, ps)                   Tree, SS/FF  Routed, SS  Routed, FF
+=========================================  ===========  ==========  ===========
+``u_noc_request`` sector 0 output data      951 / 698    772         518
+``u_noc_request`` sector 3 skid data        925 / 663    781         514
+``u_lsu_stage`` sector 0 data               933 / 588    958         588
+``u_response`` group 2 data                 939 / 588    1017        634
+=========================================  ===========  ==========  ===========
+
+The stage therefore pads the earlier strip at its root on the routed
+parasitics, SS and FF counted together. Eleven buffers ahead of the north
+root took the north strip from 279.5 ps before the south one (SS and FF
+added) to 9.3 ps after it, and hold TNS from -216 ns to -44 ns at SS and
+from -156 ns to -49 ns at FF, while the worst hold stayed near -210 ps::
+
+    balanced SS setup wns   -147.9 tns    -7091.2 hold wns   -211.6 tns   -43586.9
+    balanced FF setup wns     50.0 tns        0.0 hold wns   -210.2 tns   -48631.5
+
+Three tool failures shaped the stage. A second round of incremental routing
+crashed in the router (signal 11 in ``addDirtyNet``), so the padding is done
+in one round. After the padding's incremental route, ``repair_design``
+stopped with EST-0104 (inconsistent parasitics state), so the stage repairs
+nothing and detailed routing starts from the balanced route at -147.9 ps.
+And the routing stage found no global route to estimate from in the saved
+database (EST-0005), although the guides are there and the detailed router
+reads them, so its setup floor was not checked. This run's global route was
+resumed from the database that the first check had saved, which is the same
+sequence of steps as the stage script.

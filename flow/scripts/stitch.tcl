@@ -62,16 +62,45 @@ proc flop_point {inst} {
        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A level whose chains.tcl sets chain_by_gate stitches the flops of each
+# clock net together, so that a chain crosses between clock gates, and the
+# skew between their trees, once for each gate. The groups follow each other
+# along the long side of the core.
+proc clock_rank {flops} {
+  set rank {}
+  if {![info exists ::chain_by_gate] || !$::chain_by_gate} {
+    return $rank
+  }
+  set sum   {}
+  set count {}
+  foreach inst $flops {
+    set net [[[$inst findITerm CLK] getNet] getName]
+    dict incr count $net
+    dict set sum $net [expr {([dict exists $sum $net] ? [dict get $sum $net] : 0.0) \
+                             + [lindex [flop_point $inst] [expr {$::long_side_x ? 0 : 1}]]}]
+  }
+  set means [lmap net [dict keys $sum] {list $net [expr {[dict get $sum $net] / [dict get $count $net]}]}]
+  set index 0
+  foreach item [lsort -real -index 1 $means] {
+    dict set rank [lindex $item 0] $index
+    incr index
+  }
+  return $rank
+}
+
 proc order_chain {flops band first_stages} {
+  set rank  [clock_rank $flops]
   set keyed {}
   foreach inst $flops {
     lassign [flop_point $inst] x y
-    set row [expr {int($y / $band)}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    set row   [expr {int($y / $band)}]
+    set net   [[[$inst findITerm CLK] getNet] getName]
+    set group [expr {[dict exists $rank $net] ? [dict get $rank $net] : 0}]
+    lappend keyed [list $group $row [expr {$row % 2 ? -$x : $x}] $inst]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    set inst [lindex $item 2]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -real -index 2 $keyed]]] {
+    set inst [lindex $item 3]
     if {[dict exists $first_stages [$inst getName]]} {
       lappend ordered [dict get $first_stages [$inst getName]]
     }

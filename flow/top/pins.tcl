@@ -85,8 +85,14 @@ for {set bit 0} {$bit < 128} {incr bit} {
   set mask_x [expr {$mask_x + 0.192}]
 }
 
+# The core clock enters at the lookup's foot, beside the mask pins, so that
+# the chains to the four banks' side channels and the lookup are all short
+# and of like length. The pin placer had put it among the load-store pins,
+# 235 um west of the lookup (top run 16).
+place_pin -pin_name clk -layer M5 -location [list [expr {$mask_x + 1.92}] 0.0] \
+  -pin_size {0.024 0.300} -force_to_die_boundary
+
 set_io_pin_constraint -region bottom:* -pin_names {
-  clk
   lsu_req_valid lsu_req_ready lsu_req_va* lsu_req_store lsu_req_sector_mask* lsu_req_lane_mask*
   lsu_req_word_offset* lsu_req_warp* lsu_req_reg* lsu_rsp_*
 }

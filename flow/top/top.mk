@@ -103,6 +103,13 @@ top_views       = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(1)/$(level).
                     $(foreach corner,SS FF,$(BUILD)/$(level)/$(1)/$(level)_$(corner).lib))
 TOP_STAGE_VIEWS = $(call top_views,$(TOP_VIEWS_DIR))
 
+# Thread counts of the top's layout stages, pinned so that a rebuild repeats
+# top run 18. Its first detailed route starts from a global route at about
+# -140 ps, under a floor lowered as the bank's was, so that the first full
+# pass has a routed top.
+TOP_OPENROAD     = openroad -exit -no_splash -threads
+TOP_SETUP_FLOOR ?= -300.0
+
 .PHONY: cts-top route-top final-top gds-top
 
 cts-top: place-top cts-views-bank cts-views-lookup
@@ -110,26 +117,27 @@ cts-top: place-top cts-views-bank cts-views-lookup
 	  $(TOP_BUILD)/5_place.odb $(TOP_STAGE_VIEWS) flow/top/corners.tcl flow/top/cts.tcl \
 	  constraints/moire_l1d.flow.sdc, \
 	  $(TOP_BUILD)/6_cts.odb, \
-	  $(TOP_LAYOUT_ENV) $(TOP_FLOW_SDC) INPUT_DB=$(TOP_BUILD)/5_place.odb $(OPENROAD_LAYOUT) flow/top/cts.tcl)
+	  $(TOP_LAYOUT_ENV) $(TOP_FLOW_SDC) INPUT_DB=$(TOP_BUILD)/5_place.odb $(TOP_OPENROAD) 4 flow/top/cts.tcl)
 
 route-top: cts-top
 	$(call stage,top,groute, \
 	  $(TOP_BUILD)/6_cts.odb $(TOP_STAGE_VIEWS) flow/top/corners.tcl flow/top/groute.tcl \
 	  constraints/moire_l1d.flow.sdc, \
 	  $(TOP_BUILD)/7_groute.odb, \
-	  $(TOP_LAYOUT_ENV) $(TOP_FLOW_SDC) INPUT_DB=$(TOP_BUILD)/6_cts.odb $(OPENROAD_LAYOUT) flow/top/groute.tcl)
+	  $(TOP_LAYOUT_ENV) $(TOP_FLOW_SDC) INPUT_DB=$(TOP_BUILD)/6_cts.odb $(TOP_OPENROAD) 6 flow/top/groute.tcl)
 	$(call stage,top,route, \
 	  $(TOP_BUILD)/7_groute.odb $(TOP_STAGE_VIEWS) flow/top/corners.tcl flow/top/route.tcl \
 	  constraints/moire_l1d.flow.sdc, \
 	  $(TOP_BUILD)/7_route.odb, \
-	  $(TOP_LAYOUT_ENV) $(TOP_FLOW_SDC) INPUT_DB=$(TOP_BUILD)/7_groute.odb $(OPENROAD_LAYOUT) flow/top/route.tcl)
+	  $(TOP_LAYOUT_ENV) $(TOP_FLOW_SDC) INPUT_DB=$(TOP_BUILD)/7_groute.odb \
+	  SETUP_FLOOR=$(TOP_SETUP_FLOOR) $(TOP_OPENROAD) 8 flow/top/route.tcl)
 
 final-top: route-top views-bank views-lookup
 	$(call stage,top,final, \
 	  $(TOP_BUILD)/7_route.odb $(call top_views,$(TOP_FINAL_VIEWS_DIR)) flow/top/corners.tcl flow/top/final.tcl \
 	  constraints/moire_l1d.func.sdc, \
 	  $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v $(TOP_BUILD)/8_final.spef, \
-	  $(TOP_FINAL_ENV) $(TOP_FUNC_SDC) INPUT_DB=$(TOP_BUILD)/7_route.odb $(OPENROAD_LAYOUT) flow/top/final.tcl)
+	  $(TOP_FINAL_ENV) $(TOP_FUNC_SDC) INPUT_DB=$(TOP_BUILD)/7_route.odb $(TOP_OPENROAD) 8 flow/top/final.tcl)
 
 gds-top: final-top gds-bank gds-lookup
 	$(call stage,top,gds, \
