@@ -302,8 +302,37 @@ Run    Setup SS   TNS SS     Hold SS    Hold FF    Hold buffers  Arrival at SS
 At global route, before repair, run 9 read -139.6 ps of setup and -50.3 ps
 of hold at FF, and after the first round of repair -193.8 ps of setup
 (-48.6 ns in all) with hold at -9.5 ps, from 412 hold buffers, against
-run 8's -144.8 ps and -49.4 ps. Run 9 was built in a scratch copy of the
-repository while the top used run 8b, and is not yet the bank of record.
+run 8's -144.8 ps and -49.4 ps. The second round ended at -241.3 ps of
+setup (-83.5 ns in all) with hold met at both corners (+15.7 ps at SS,
++2.1 ps at FF), and detailed routing (1 h 24 min on six threads, under the
+floor of -300 ps) ended with no marker. The final stage reads::
+
+    final SS setup wns   -202.1 tns   -62237.6 hold wns      1.0 tns        0.0
+    final FF setup wns     -8.3 tns       -9.8 hold wns     -7.5 tns      -10.2
+
+=====  =========  =========  =========  =========  ==========  =============
+Run    Setup SS   TNS SS     Hold SS    Hold FF    Cell area   Clock spread
+=====  =========  =========  =========  =========  ==========  =============
+8b     -366.2     -60,006    -104.7     -109.2     63%         n/r
+9      -202.1     -62,238    +1.0       -7.5       61%         109.3 ps (SS)
+=====  =========  =========  =========  =========  ==========  =============
+
+The worst setup path runs from the ``lk_store_slot`` input pins to the
+write enables of the data macros (-202.1 ps), and the worst hold path is a
+store buffer slot 1 to write-through entry scan link (-7.5 ps at FF). Run 9
+was built in a scratch copy of the repository, with the stitching written
+unconditionally but otherwise the committed scripts, and its files were
+then taken into the build; it is the bank of record from
+here on, and the top's final stage reads its routed views.
+
+Its whole ``signoff`` run (both modes, four cores, 42 min) leaves every miss
+under a pending row, and passes the other 24 checks::
+
+    fail setup/func/SS: -0.18764 ns (at least 0), lk_store_slot[0] to gen_way[3].gen_half[0].u_sram.u_macro/wd_in[62]; 610 of 12419 endpoints miss
+    fail hold/func/FF: -0.009524 ns (at least 0), fill_data[83] to u_fill_buffer.gen_slot[0].stored[83]$_DFF_P_/D; 14 of 12419 endpoints miss
+    fail slew/func/SS: 243 pins over; worst _34548_/C 0.5599 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.063697 ns (at most 0.05555), 54 of 5161 port registers over
+    SIGNOFF OPEN moire_bank (not signed off): 24 passed; open: slack, clocks, electrical
 
 10. Not Checked
 ===============
