@@ -34,6 +34,9 @@ moire_bank     8    placed       -32.3      -327       +11.9     0.10           
 moire_bank     8    cts          -20.3      -297       -4.7      n/a              n/a    260.55 x 108.27
 moire_bank     8    groute       -289.7     -21,527    -92.9     0                n/a    260.55 x 108.27
 moire_bank     8    final        -366.2     -60,006    -109.2    0                0      260.55 x 108.27
+moire_bank     9    cts          -13.6      -95        -4.4      n/a              n/a    260.55 x 108.27
+moire_bank     9    groute       -241.3     -83,454    +2.1      0                n/a    260.55 x 108.27
+moire_bank     9    final        -202.1     -62,238    -7.5      0                0      260.55 x 108.27
 moire_lookup   1    placed       -87.7      -2,523     +22.3     0.10             n/a    see record
 moire_lookup   2    placed       -161.1     -347       +12.4     0.10             n/a    see record
 moire_lookup   3    placed       -159.6     -258       +12.3     0.10             n/a    see record
@@ -68,13 +71,14 @@ moire_l1d      16b  groute       n/r        n/r        n/r       264            
 moire_l1d      17   cts          -58.0      -478       -165.8    n/a              n/a    591.84 x 295.92
 moire_l1d      18   cts          -138.4     -2,978     -131.9    n/a              n/a    591.84 x 295.92
 moire_l1d      18   groute       -147.9     -7,091     -210.2    0                n/a    591.84 x 295.92
+moire_l1d      18   final        -251.0     -20,072    -161.4    0                1      591.84 x 295.92
 =============  ===  ===========  =========  =========  ========  ===============  =====  ===================
 
 n/r: not reported in that run. n/a: not applicable at that stage.
 
 The records are ``moire_bank_place.rst``, ``moire_bank_cts.rst``,
 ``moire_bank_route.rst``, ``moire_lookup_place.rst``,
-``moire_lookup_route.rst``, ``moire_l1d_place.rst`` and ``moire_l1d_cts.rst``
-in this folder. From top run 16 on, overflow is the router's total after 20
+``moire_lookup_route.rst``, ``moire_l1d_place.rst``, ``moire_l1d_cts.rst`` and
+``moire_l1d_route.rst`` in this folder. From top run 16 on, overflow is the router's total after 20
 rounds at global route, and the top's cts hold is before any hold repair up
 to run 17; run 18 repairs hold at the tree stage.

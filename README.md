@@ -11,16 +11,16 @@ copies of the hardened data-bank partition `moire_bank` (eight
 fakeram_256x128 each), the hardened lookup partition `moire_lookup` (14
 macros) and the top `moire_l1d`, 46 macros in all.
 
-![Placed top level, partitions grey](runs/moire_l1d_place.png)
-
 The design is **not signed off**. The RTL is frozen at commit efe5767. Every
-level is synthesized at full size and placed on its designed floorplan. The
-lookup is routed to GDS and signed off whole in both modes, with its misses
-listed. The bank of the frozen RTL (slots gated in groups) is routed to GDS
-with no router marker but misses setup by 366 ps and hold by 109 ps, and has
-no whole sign-off run yet. The top has its clock tree and a global route that
-leaves 662 of overflow over the lookup, so its detailed route, GDS and
-sign-off are still open.
+level is synthesized at full size, placed on its designed floorplan and
+routed to GDS. The lookup (run 9) and the bank (run 9, chains stitched by
+clock gate) have each had a whole sign-off run in both modes, with every
+miss listed as open; the bank misses setup by 188 ps and hold by 12 ps. The top (run 18) is routed
+with one router marker left and reads -251 ps of setup and -170 ps of hold
+in its final stage, from clock skew that its tree's balance did not keep on
+routed clock nets.
+
+![Routed top level, run 18](runs/moire_l1d_final.png)
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS (placed, goal within 5%) | -56 ps at placement | bank -20.7 ps, lookup -4.6 ps, top +33.8 ps (-3.1 ps on global-route wires) | bank run 7, lookup run 9, top run 13 |
-| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -35.1 ps (registers), -20.2 ps (outputs), hold -0.25 ps; bank -142.9 ps (outputs), -68.9 ps (registers), hold -47.9 ps before the freeze | lookup run 9, bank run 6 |
+| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -35.1 ps (registers), -20.2 ps (outputs), hold -0.25 ps; bank -187.6 ps (registers), -73.7 ps (outputs), hold -12.1 ps; top -251.0 ps setup and -169.7 ps hold in its final stage | lookup run 9, bank run 9, top run 18 |
 | Throughput, sustained load hits | at least 990 lines per 1,000 cycles | 1000 | testbench `workload` |
 | Load-hit latency | at most 8 cycles | 7 | testbench `workload` |
 | Store rate against a stalling NoC | not given | 897 lines per 1,000 cycles | testbench `wt_stall` |
@@ -41,8 +41,8 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Partition utilization at start | 56% | bank 56.1%, lookup 56.0% | bank run 4, lookup run 6 |
 | SLVT share | at most 25% of cells | bank 6.9%, lookup 13.2%, top 18.6% | bank run 4, lookup run 6, top run 13 |
 | Spare cells | at least 2% of cell area, within 25 um | bank 2.3%, 17.8 um; lookup 2.1%, 13.6 um (placed) | bank run 4, lookup run 6 |
-| Static IR drop | 1.5% per level | lookup 2.92%; bank 0.71% before the freeze | lookup run 9, bank run 6 |
-| DRC and LVS | no error beyond a stock block's | lookup passes with no router marker; bank passed before the freeze | lookup run 9, bank run 6 |
+| Static IR drop | 1.5% per level | lookup 2.92%; bank passes | lookup run 9, bank run 9 |
+| DRC and LVS | no error beyond a stock block's | lookup and bank pass with no router marker; top routed with one marker | lookup run 9, bank run 9, top run 18 |
 
 Cell counts at the first synthesis, against the specification's estimates:
 bank 27,349 logic cells (20,000), lookup 19,809 at a replay depth of 24
@@ -78,22 +78,29 @@ Open:
   and a static drop of 2.92% at a replay payload macro
   (`runs/moire_lookup_route.rst`, section 6). The ECO stage on the routed
   database (`make eco-lookup`) does not route yet (section 7 there).
-- The bank of the frozen RTL (run 8b) is routed with no marker, but its
-  final stage reads -366.2 ps of setup at SS and -109.2 ps of hold at FF,
-  because each round of repair ends in long legalization moves at 63%
-  utilization with 5,184 hold buffers on scan paths between clock groups
-  (`runs/moire_bank_route.rst`, section 6). Its whole `signoff` run has not
-  been made; the rows of `signoff/pending` for the bank still carry run 6.
-  Chains stitched within clock groups are the next change.
-- The top: its clock tree feeds the partitions by chains of their own, but
-  its own gated groups arrive up to 180 ps after the mean at FF, so hold is
-  not repaired (-177.4 ps, -187 ns in all), and its global route leaves 662
-  of overflow, wires that detour over the lookup where no horizontal layer
-  exists (`runs/moire_l1d_cts.rst`). Detailed routing, GDS and its whole
-  `signoff` run have not been done, and `make signoff` stops there.
+- The bank of record is run 9. Its chains are stitched by clock gate, which
+  cut the hold buffers at its tree from 5,184 to 376 and let its repair end
+  without long legalization moves (`runs/moire_bank_route.rst`, section 9).
+  Its whole `signoff` run leaves setup (-187.6 ps, the `lk_store_slot` pins
+  to the macros' write data), output setup (-73.7 ps), hold (-12.1 ps),
+  clock slew on 47 write-through entry pins, port skew (63.7 ps against
+  55.6 ps) and 243 slew pins open.
+- The top (run 18) takes its clock at the lookup's foot and builds one tree
+  per strip, with every clock gate's group delayed to the latest. On routed
+  clock nets the north strip's trunk was 170 ps faster than the tree stage's
+  wire model, and padding at the strip root on global-route parasitics left
+  -210 ps of hold from skew inside each strip (`runs/moire_l1d_cts.rst`,
+  sections 5 and 6). No repair ran after the tree stage (EST-0104 after the
+  incremental route), and the detailed route kept one M5 spacing marker at
+  `u_bank1` (`runs/moire_l1d_route.rst`). The tree has to hold its balance
+  on routed clock nets before hold can be repaired.
+- The ECO stage on a routed database does not work yet: the incremental
+  route left 598,258 markers on the lookup, and routing everything again
+  after the repair made the bank's global route worse
+  (`runs/moire_bank_route.rst`, section 8).
 - The own checks that need every level's final database (flat timing, clock
-  trees, scan shift of the final netlists, utilization at the end) wait for
-  the routed top.
+  trees, scan shift of the final netlists, utilization at the end) have not
+  been run on the routed top.
 - Six mutant survivors, each explained in the specification, section 13.1
   (equivalent at the ports, or a ring outcome that the interface leaves to a
   register's reset).
