@@ -105,3 +105,58 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# -----------------------------------------------------------------------------
+# Unread inputs
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["lsu_req_va[0]", "lsu_req_va[1]", "lsu_req_va[2]", "lsu_req_va[3]", "lsu_req_va[4]",
+          "lsu_req_va[5]", "lsu_req_va[6]"]
+reason = "byte offset within the 128-byte line, which the interface ignores"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+# Register accesses cross between the ring head and the register block by a
+# four-phase handshake.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.access_ack", "u_registers.core_up", "u_ring_head.access_req"]
+reason = "request, acknowledge and core-up flags of the register access handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.access_data"]
+to     = ["u_ring_head.head_data"]
+reason = "read data, held while the acknowledge is high and loaded after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_head.packet"]
+to     = ["u_registers.access_data"]
+reason = "request packet, held while the request is high and read after its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.rst_out_n", "u_ring_reset_sync.stage1"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.rst_out_n", "u_core_reset_sync.stage1", "u_north_port_reset_sync.rst_out_n",
+          "u_north_port_reset_sync.stage1", "u_south_port_reset_sync.rst_out_n", "u_south_port_reset_sync.stage1"]
+reason = "core reset, asserted asynchronously and released through its synchronizers"
+
+# The lookup takes the synchronized ring reset into its ring stages and
+# through a synchronizer of its own into its core domain, which its own
+# sign-off checks.
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_reset_sync.rst_out_n"]
+to     = ["u_lookup.ring_rst_n"]
+reason = "ring reset into the lookup, synchronized there into the core domain"

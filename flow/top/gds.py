@@ -79,6 +79,20 @@ def copy_partition(name):
 for name in partitions:
     copy_partition(name)
 
+# The DEF reader mirrors a partition placed MY about its origin, so the east
+# column's banks landed over the west one (top run 18). Each mirrored or
+# rotated partition is moved back onto its placed box, whose lower left
+# corner is the DEF location.
+for instance in list(top.each_inst()):
+    if layout.cell(instance.cell_index).name not in partitions:
+        continue
+    trans = instance.cplx_trans
+    if not trans.is_mirror() and trans.angle == 0:
+        continue
+    box = instance.bbox()
+    shift = db.Vector(trans.disp.x - box.left, trans.disp.y - box.bottom)
+    instance.transform(db.ICplxTrans(shift))
+
 # -----------------------------------------------------------------------------
 # Checks and output
 # -----------------------------------------------------------------------------
@@ -89,10 +103,15 @@ final.dbu = layout.dbu
 final_top = final.create_cell("moire_l1d")
 final_top.copy_tree(top)
 
+# The kit ships the partitions' macros as empty stubs.
+allow_empty = re.compile(r"moire_(bank|lookup)_fake.*")
 for cell in final.each_cell():
     if cell.is_empty():
-        print(f"Error: cell {cell.name} has no layout")
-        errors += 1
+        if allow_empty.match(cell.name):
+            print(f"Cell {cell.name} has no layout in the kit, left empty")
+        else:
+            print(f"Error: cell {cell.name} has no layout")
+            errors += 1
 
 for number, via in [(21, "V1"), (25, "V2"), (35, "V3"), (45, "V4"), (55, "V5"), (65, "V6")]:
     index = final.find_layer(number, 0)

@@ -12,6 +12,7 @@ file mkdir $reports
 # The global route's layer range, which its parasitics are read with; the
 # detailed router stops at M7 below.
 set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M8 1.0
 
 # -----------------------------------------------------------------------------
 # Slack at global route
