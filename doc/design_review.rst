@@ -117,7 +117,8 @@ the load-hit latency limit.
        pins, fill and control pins near the centre, and a north strip of
        about 20 um.
      - The top's placement runs, whose global route leaves the north strip
-       free of overflow (runs 6 to 16, and the 20-round route of run 16)
+       free of overflow (runs 6 to 16, and the 20-round route of run 16),
+       and the global route of top run 18, with no overflow anywhere
    * - R10
      - ``noc_req_ready`` closes its loop in about six cycles, so a stall needs
        about six stores of buffering (about 7,000 flops), or stores run at a

@@ -49,7 +49,47 @@ whose root the global-route stage moved into the north strip.
 The die holds 130,837 um2 of cells and partitions, 76% of the core. The
 layout, streamed with the partitions' GDS, is in ``moire_l1d_final.png``.
 
-3. Not Checked
+3. Sign-off
+===========
+
+The first whole ``signoff`` run of the top (both modes, eight cores) passed
+size, design, placement, equiv, grid, bench, rtl, power, coverage, gatesim,
+exceptions, constrained, sdc, corners and mutants. Its misses::
+
+    fail setup/func/SS: -0.25096 ns, u_lookup/lk_store_slot[0] to u_bank0/lk_store_slot[0]; 174 of 14334 endpoints miss
+    fail hold/func/FF: -0.16144 ns, u_response/lsu_rsp_lane_mask[5]$_DFF_P_/QN to u_response/tag_delay[2][5]$_DFF_P_/SI; 1653 of 14334 endpoints miss
+    fail slew/func/TT: 591.67 ps (at most 60), u_response/tag_delay[2][18]$_DFF_P_/CLK; 598 of 5531 pins over
+    fail opens: 1 of 50766 signal nets open: clock_strip_pad_net_3 (clock_strip_pad_3/Y on M1 at 298.279 285.696 um does not reach clock_strip_pad_4/A)
+    fail gds/cells: 4 cells differ between the GDS and the database: u_bank1 (moire_bank) is not at its place in the GDS, ...
+    fail drop/VSS: 204.21 % (at most 1.5), 1.43e+03 mV at u_response/u_east_lanes/_1021_ (588.978, 47.52)
+
+Three of them came from the project's own files and are fixed:
+
+- The GDS merge mirrored the east column's banks about their origin, so
+  they lay over the west column and lvs could not trace the GDS. The merge
+  now moves each mirrored partition back onto its placed box; the GDS was
+  streamed again after this run.
+- The top's configuration listed neither its unread inputs (the line
+  offset bits 6:0 of ``lsu_req_va``, which the interface ignores) nor its
+  crossings (the register access handshake, the two resets, and the ring
+  reset into the lookup). Both are listed now, and a run of those two checks
+  alone passes them (structure 7 of 7, crossings 8 of 8).
+
+With the GDS streamed again, a run of lvs alone traces it (5 of 7 items)
+and finds the open net below and one short, not yet traced::
+
+    fail shorts: 1 shorts: net4145 to the inside of u_lookup
+    fail opens: 1 of 50768 nets open: clock_strip_pad_net_3 (clock_strip_pad_3/Y on M1 at 298.279 285.894 um does not reach clock_strip_pad_4/A)
+
+The open net is a defect of this run's layout, not of the check: two of the
+eleven padding buffers of the north strip's root abut, and the net between
+them got no guide from the incremental global route, so the detailed router
+left it without a wire. The north strip's tree is therefore unclocked in
+this GDS. The padding has to be placed with room between its buffers, or
+routed by a global route of its own. The other misses are listed in
+``signoff/pending``.
+
+4. Not Checked
 ==============
 
 The marker on M5 was not repaired. Hold at the top was not repaired after the

@@ -16,9 +16,10 @@ level is synthesized at full size, placed on its designed floorplan and
 routed to GDS. The lookup (run 9) and the bank (run 9, chains stitched by
 clock gate) have each had a whole sign-off run in both modes, with every
 miss listed as open; the bank misses setup by 188 ps and hold by 12 ps. The top (run 18) is routed
-with one router marker left and reads -251 ps of setup and -170 ps of hold
-in its final stage, from clock skew that its tree's balance did not keep on
-routed clock nets.
+with one router marker left and has had its first whole sign-off run: it
+misses setup by 251 ps and hold by 170 ps, from clock skew that its tree's
+balance did not keep on routed clock nets, and one clock net between two
+padding buffers of the north strip's root is open in its layout.
 
 ![Routed top level, run 18](runs/moire_l1d_final.png)
 
@@ -98,9 +99,19 @@ Open:
   route left 598,258 markers on the lookup, and routing everything again
   after the repair made the bank's global route worse
   (`runs/moire_bank_route.rst`, section 8).
-- The own checks that need every level's final database (flat timing, clock
-  trees, scan shift of the final netlists, utilization at the end) have not
-  been run on the routed top.
+- The top's whole `signoff` run (`runs/moire_l1d_route.rst`, section 3)
+  fails on slack, clocks, electrical, parasitics, routing, macros and ir,
+  each listed in `signoff/pending`. Its structure miss, its unlisted
+  crossings and the GDS merge, which mirrored the east banks about their
+  origin, came from the project's files and are fixed; lvs on the new GDS
+  still finds the open clock net and a short into the lookup. The whole run
+  has not been repeated.
+- The own checks on the final databases (`make own-checks FINAL=1`): scan
+  shift, clock trees of the partitions, SLVT share, utilization and the B0
+  hooks pass. Flat timing and the top's clock-tree check fail because their
+  stitched SPEF does not load (20,908 partition pins not found), and the
+  spare report fails on both partitions (1.85% and 1.83% of the cell area
+  against 2%, and spare flops off leaf clock nets).
 - Six mutant survivors, each explained in the specification, section 13.1
   (equivalent at the ports, or a ring outcome that the interface leaves to a
   register's reset).
