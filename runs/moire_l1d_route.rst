@@ -81,6 +81,13 @@ and finds the open net below and one short, not yet traced::
     fail shorts: 1 shorts: net4145 to the inside of u_lookup
     fail opens: 1 of 50768 nets open: clock_strip_pad_net_3 (clock_strip_pad_3/Y on M1 at 298.279 285.894 um does not reach clock_strip_pad_4/A)
 
+The drc check of the whole run read the first GDS, so its markers (3,600
+of ACTIVE.AUX.3 and others near x = 256 to 266 um, where the mirrored banks
+overlapped the west column) say nothing of the fixed one; the deck has not
+yet run on the GDS streamed again. The whole run ended::
+
+    SIGNOFF FAIL moire_l1d (not signed off): 17 passed; failed: structure, crossings, macros, routing, ir, drc, lvs, parasitics, slack, clocks, electrical, levels
+
 The open net is a defect of this run's layout, not of the check: two of the
 eleven padding buffers of the north strip's root abut, and the net between
 them got no guide from the incremental global route, so the detailed router
