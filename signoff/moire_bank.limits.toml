@@ -34,3 +34,7 @@ uncertainty_ns = [0.008, 0.030]
 
 [power.macro_mw]
 fakeram_256x128 = 5.0
+
+[[goal]]
+figure = "die_area_um2"                # outline frozen with the RTL: 56% at start, 260.55 x 108.27 um
+max = 28240

@@ -91,3 +91,7 @@ min = 990
 [[goal]]
 figure = "bench_load_hit_latency"     # acceptance to response, in core cycles
 max = 8
+
+[[goal]]
+figure = "die_area_um2"               # 2:1 outline frozen with the RTL: partitions at 56%, channels under 10 um
+max = 175300

@@ -42,3 +42,7 @@ uncertainty_ns = [0.008, 0.030]
 fakeram7_256x34 = 2.0
 fakeregfile_64x64 = 1.5
 fakeregfile_32x46 = 1.5
+
+[[goal]]
+figure = "die_area_um2"                # outline frozen with the RTL: 56% at start, one column over both bank rows
+max = 11600
