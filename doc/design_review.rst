@@ -253,8 +253,8 @@ counterexample is a testbench case.
 3. Implementation Findings
 ===============================
 
-The cases below were found while the RTL was written. Each fix is part of
-the specification.
+The cases below were found while the RTL was written and implemented. Each
+fix is part of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +295,11 @@ the specification.
        against 700 ps.
      - High
      - The NoC request stage takes a WRITE header without ``wt_valid``,
-       since the header and its data are pushed at the same edge and leave
-       in order; ``miss_ready`` comes from the skid register and ``wt_ready``
-       from the lookup's output registers. An assertion in the stage checks
-       that every bank holds the data when a WRITE header is taken.
+       since a header is taken no earlier than the edge after its data is
+       pushed and both leave in order. ``miss_ready`` comes from the skid
+       register and ``wt_ready`` from the lookup's output registers. An
+       assertion in the stage checks that every bank holds the data when a
+       WRITE header is taken.
      - ``flat-timing`` (own check)
    * - I4
      - Two B0 hooks did not survive the flow. The floorplan stage removed
@@ -309,6 +310,34 @@ the specification.
      - The hook buffers are kept through the floorplan's buffer removal, and
        the strobe reaches its kept flop through a buffer cell of its own.
      - ``hook-check`` (own check)
+   * - I5
+     - The worst setup paths of every level cross the die in one cycle. The
+       lookup's edge-3 registers drive about 300 um of top wire into each
+       bank, where the 4:1 store slot select on 292 bits, the byte merge and
+       the fill select fan out to the write data and enables of eight macros
+       over 260 um. Flat timing of the routed levels misses setup by
+       149.5 ps from ``lk_store_slot`` to the macros' ``wd_in``, by 110 ps
+       from ``lk_op`` to the clock-gate enables of the write-through buffer
+       and by 104 ps to the macro enables. Inside the bank the merge path
+       from ``held_way`` through the way select, the merge and the fill
+       select to ``wd_in`` misses by 83 ps, with ``held_way`` driving 80
+       loads through two buffers.
+     - High
+     - Each bank registers every ``lk_`` input in a command stage at edge 4
+       and reads the command's store slot, or its fill slot with every byte
+       enabled, into a write source register at the same edge. The macros
+       are clocked at edge 5, and the merge of a partial store writes at
+       edge 6 from the source register, which is held through the write
+       slot. The way select of the read data is an AND-OR from one-hot way
+       registers of each half. Load hits take 8 cycles, and the bank pushes
+       write-through data at edge 5, one edge after the lookup pushes its
+       header.
+     - Every bench run (``workload`` for the latency and the line rate,
+       ``partial``, ``mixed`` and ``store_order`` for the merge and the slot
+       reuse, ``wt_stall`` for the write-through order, with the NoC request
+       stage's assertion in every run). The timing is for the next synthesis
+       and routed runs of the bank and the top, with ``flat-timing`` (own
+       check).
 
 ===============================
 4. Second Review Findings

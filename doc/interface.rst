@@ -341,7 +341,7 @@ included, gets its own fault response without a further L2 TLB request.
 The latency of a request is N, where edge 0 accepts it and edge N loads
 ``lsu_rsp_valid`` high with its response. Every load hit must have N of at
 most 8. The pipeline answers a load hit, and a request whose translation is
-in the micro-TLB but lacks permission, with N = 7. Loads that miss, partly
+in the micro-TLB but lacks permission, with N = 8. Loads that miss, partly
 hit or replay have no latency bound.
 
 Throughput is counted as lines accepted per 1,000 cycles in a measured
@@ -602,7 +602,7 @@ finding that covers the case, where there is one.
      - R1, S3
    * - Load hit accepted while a fill wakes k parked loads, or during a fill
        burst
-     - The hit is answered with N = 7. The woken loads issue in slots that
+     - The hit is answered with N = 8. The woken loads issue in slots that
        ``lsu_req_ready`` leaves free.
      - R1
    * - Translation written while its VPN is looked up
@@ -618,7 +618,7 @@ finding that covers the case, where there is one.
    * - Partial store, hit or miss, and the next request
      - ``lsu_req_ready`` is low for one cycle after the partial store. A load
        of the line offered in that cycle is accepted one cycle later, sees
-       the merged bytes and is answered with N = 7.
+       the merged bytes and is answered with N = 8.
      - 
    * - Three stores to an untranslated page, then a load of the first
        store's address
@@ -812,7 +812,7 @@ The lookup drives ``lk_`` from registers of edge 3 for exactly one cycle per
 slot, with ``lk_op`` = LK_NONE and
 ``lk_rsp`` = 0 in empty slots. The top captures ``lk_rsp``, ``lk_fault``,
 ``lk_warp``, ``lk_reg`` and ``lk_lane_mask`` at edge 4 and presents them at
-the response port from edge 7, where it ORs in the four banks' ``lane_data``.
+the response port from edge 8, where it ORs in the four banks' ``lane_data``.
 
 A fill beat accepted at edge t is held in the top's fill buffer.
 ``fill_valid``, ``fill_slot``, ``fill_id`` and ``fill_sector`` are high for
@@ -868,7 +868,7 @@ wt_valid                 out    1      core_clk    reg             Write-through
 wt_ready                 in     1      core_clk                    Pops the buffer head
 wt_data                  out    256    core_clk    reg             Head data, bytes 32k to 32k+31 of the line
 wt_byte_mask             out    32     core_clk    reg             Head byte enables
-lane_data                out    1024   core_clk    reg edge 6      Lane words of this sector, 0 elsewhere
+lane_data                out    1024   core_clk    reg edge 7      Lane words of this sector, 0 elsewhere
 scan_en                  in     1      static                      Scan enable
 scan_in                  in     2      core_clk                    Two ``core_clk`` chains
 scan_out                 out    2      core_clk                    As ``scan_in``
@@ -880,32 +880,44 @@ store's bytes into slot ``st_slot`` of its four-entry store buffer at edge 1.
 ``fill_valid`` reaches only the bank of the beat's sector, which takes
 ``fill_data`` into fill slot ``fill_slot``.
 
-The bank samples ``lk_`` at edge 4 directly into its macros (address
-``lk_set``, enables of way ``lk_way``) and acts only when
-``lk_sector_mask[bank_index]`` is set, except that every store command pushes
-an entry. The actions are:
+The bank registers every ``lk_`` input at edge 4 in its command stage. At the
+same edge it reads slot ``lk_store_slot`` of its store buffer into its write
+source register, or for LK_FILL fill slot ``lk_fill_slot`` with every byte
+enabled. The macro write data and the write-through buffer take their data
+from that register. The bank clocks its macros at edge 5 (address ``lk_set``,
+enables of way ``lk_way``) and acts only when ``lk_sector_mask[bank_index]``
+is set, except that every store command pushes an entry. The actions are:
 
-* LK_LOAD reads the way at edge 4, registers the sector at edge 5, and
-  registers ``lane_data`` at edge 6. Lane i receives word
+* LK_LOAD reads the way at edge 5, registers the sector at edge 6, and
+  registers ``lane_data`` at edge 7. Lane i receives word
   ``lk_word_offset[5i+2:5i]`` of the sector when ``lk_lane_mask[i]`` is set
   and ``lk_word_offset[5i+4:5i+3]`` equals ``bank_index``, and 0 otherwise.
   ``lane_data`` is 0 in every cycle that carries no load.
-* LK_STORE_FULL writes the sector at edge 4.
-* LK_STORE_RMW writes a fully masked sector at edge 4. A partly masked sector
-  is read at edge 4, merged with the store bytes and written at edge 5.
+* LK_STORE_FULL writes the sector at edge 5.
+* LK_STORE_RMW writes a fully masked sector at edge 5. A partly masked sector
+  is read at edge 5, merged with the store bytes and written at edge 6.
 * LK_STORE_FULL, LK_STORE_RMW and LK_STORE_WT push {data, byte mask} of slot
-  ``lk_store_slot`` into the write-through buffer at edge 4, with a mask of 0
+  ``lk_store_slot`` into the write-through buffer at edge 5, with a mask of 0
   when the bank's sector has no enabled byte, and free the store slot.
 * LK_STORE_DROP frees the store slot.
 * LK_FILL writes fill slot ``lk_fill_slot`` into way ``lk_way``, both
   macros of the sector.
 
+The bank reads a store slot or a fill slot only at edge 4. The lookup frees a
+store slot at edge 3, and a store accepted at edge 4 may write it at edge 5.
+The top frees a fill slot at edge 4, and a new beat writes it in the bank at
+edge 6 at the earliest.
+
 The write-through buffer holds 8 entries. ``wt_valid``, ``wt_data`` and
 ``wt_byte_mask`` show its head, and a transfer with ``wt_ready`` pops it. The
-NoC request stage takes a WRITE header without looking at ``wt_valid``: the
-header enters the lookup's order queue at the same edge 4 at which its data
-enters every bank's buffer, and both leave in order, so the data of a WRITE
-header at the stage is always at the head of all four buffers (an assertion in
-the stage checks it in every simulation). The stage pops all four at once, and places bank k's data and mask at
+NoC request stage takes a WRITE header without looking at ``wt_valid``. The
+header enters the lookup's order queue at edge 4 of its store and the data
+enters every bank's buffer at edge 5. The header is driven on ``miss_`` from
+edge 5 and taken at edge 6 at the earliest, and headers and data leave in
+order. The data of a WRITE header at the stage is therefore always at the head
+of all four buffers, which an assertion in the stage checks in every
+simulation. The lookup's occupancy count rises at edge 4, one edge ahead of
+the buffers, so no buffer holds more entries than that count. The stage pops
+all four buffers at once, and places bank k's data and mask at
 ``noc_req_data[256k+255:256k]`` and ``noc_req_byte_mask[32k+31:32k]``. A READ
 leaves without popping.

@@ -186,8 +186,9 @@ shift   1         10000 ps       10000 ps        Setup at SS, hold at SS and FF
 ===============================
 
 A load hit passes the edges below, counted from the edge that accepts it.
-The response must leave within 8 cycles, and the pipeline uses 7, which leaves
-one stage for a repeater on the lookup-to-bank route.
+The response must leave within 8 cycles, and the pipeline uses all 8. One of
+them is the banks' command stage, which gives the route from the lookup's
+edge-3 registers to the banks a cycle of its own.
 
 ====  ======  ===========================================================================================
 Edge  Level   Action
@@ -198,10 +199,12 @@ Edge  Level   Action
               addresses into the macros. Banks write store bytes into their store buffer
 2     lookup  TLB and tag words registered
 3     lookup  VPN compare, PPN select, tag compare, sector check, hit way and park decision registered
-4     bank    Data macros clocked with the set and the hit way's enables
-5     bank    Sector data registered
-6     bank    Words steered to lanes and registered at ``lane_data``
-7     top     Four lane buses ORed into the response register
+4     bank    Every ``lk_`` input registered in the command stage, and the command's store or fill slot
+              read into the write source register
+5     bank    Data macros clocked with the set and the hit way's enables
+6     bank    Sector data registered
+7     bank    Words steered to lanes and registered at ``lane_data``
+8     top     Four lane buses ORed into the response register
 ====  ======  ===========================================================================================
 
 The compare at edge 3 is built as sixteen physical tag compares against the
@@ -215,8 +218,19 @@ edge 1. Otherwise the arbiter gives the slot, in this order, to nothing (the
 write slot after a partial store), a fill beat, a translation response, the
 held store, and the lowest woken replay-queue slot. Each of these claims its
 slot one cycle ahead by holding ``lsu_req_ready`` low. A partial store reads
-at edge 4, merges its bytes and writes at edge 5, so the slot after it is left
+at edge 5, merges its bytes and writes at edge 6, so the slot after it is left
 empty. A full-sector store writes without reading.
+
+Every bank registers the lookup result where it enters the bank, with no
+logic ahead of these registers but the slot read and the fill select. At
+edge 4 the bank reads the command's store slot, or its fill slot with every
+byte enabled, into a write source register. The macros' write data then
+passes only the byte merge after a register. The register is held through
+the write slot of a partial store, whose merge at edge 6 needs the store
+bytes. The slots are read at edge 4, ahead of any reuse. The lookup frees a
+store slot at edge 3, and the next store writes it at edge 5 at the
+earliest. The way select of the macro read data is an AND-OR from
+one-hot way registers of each half.
 
 The partial-store and store-guard rules act on the request that the same
 edge accepts, so the register that drives ``lsu_req_ready`` must see
@@ -228,8 +242,9 @@ document, section 9.2.
 
 Write-through data leaves each bank through an 8-entry buffer, sized for the
 round trip of ``noc_req_ready`` (about six cycles) and counted in the bank's
-cells, so stores also run at one line a cycle. The four bank buffers and the
-lookup's header stream are pushed together and popped together.
+cells, so stores also run at one line a cycle. The lookup pushes a store's
+WRITE header into its order queue at edge 4 and every bank pushes the data
+at edge 5. The header stream and the four bank buffers are popped together.
 
 Fill beats enter a two-slot buffer in the top, and a slot is freed by the
 lookup's LK_FILL command for that slot. A slot turns round in about six
@@ -276,7 +291,7 @@ set is locked, the load waits for an unlocked way.
 The tag macro has one port, so the new tag word is written with the first
 fill beat, in that beat's slot, and the old line stays readable until then. A
 fill beat writes the tag word at edge 1 of its slot and its bank's two macros
-at edge 4, so requests ahead of it read the old tag and data and requests
+at edge 5, so requests ahead of it read the old tag and data and requests
 behind it read the new ones. At the edge 3 of the last beat the miss entry is
 freed, and the loads waiting for its fill are woken and take the way lock,
 together with those waiting for a free entry. A replay keeps its queue slot
@@ -512,10 +527,10 @@ Lookup, north end    49.8         231     1,210       ``fill_``, ``miss_``, ``l2
 Each bank places its eight macros in one row along its north side, as four
 mirrored pairs (one pair a way, MY on the left and R0 on the right) whose pins
 face a logic channel of about 10 um. The row is about 190 um long with 2 um
-halos. The remaining 60 um at the lookup side holds the ``lk_`` decode, the
-store buffer and the write-through buffer, and a band of about 14 um along the
-south edge holds the sector register, the merge and the lane registers. Banks
-in the east column are mirrored (MY).
+halos. The remaining 60 um at the lookup side holds the command stage, the
+store buffer, the write source register and the write-through buffer, and a
+band of about 14 um along the south edge holds the sector register, the merge
+and the lane registers. Banks in the east column are mirrored (MY).
 
 The lookup places its six payload macros at its south end, next to the
 arbiter and the ``lk_`` pins, and the TLB and tag macros above them around the
@@ -617,7 +632,7 @@ lookup ``req_`` inputs            560 ps                521 ps      ``lsu_req_``
 lookup ``req_ready``, slot,                  520 ps     561 ps      ``lsu_req_ready`` 450 ps plus 70 ps of top wire
 sweep
 lookup ``lk_``                               880 ps     201 ps      200 um of top wire (160 ps) and the bank's 721 ps
-bank ``lk_``                      360 ps                721 ps      Fan-out to eight macros along 190 um
+bank ``lk_``                      360 ps                721 ps      Command stage and the store slot read
 bank ``st_``                      300 ps                781 ps      Store stage to a north bank over the south bank
 lookup ``fill_``                  150 ps                931 ps      Fill buffer above the lookup
 bank ``fill_``                    250 ps                831 ps      Fill buffer to a south bank over the north bank
@@ -639,14 +654,16 @@ from the banks' ``wt_valid``, the lookup's ``miss_kind`` and the state of its
 own NoC request stage, and the project's flat timing of the placed levels
 (estimated wires, ideal clocks) had ``wt_ready`` arrive at 1,299 to 1,384 ps
 against the 810 ps budget and ``miss_ready`` at 850 ps against 700 ps. The
-stage now takes nothing from ``wt_valid``: a WRITE header and its data are
-pushed at the same edge 4 (the header into the lookup's order queue, the data
-into every bank's write-through buffer) and leave in the same order, so a
-WRITE header at the stage always finds its data at the head of all four
-buffers. ``miss_ready`` then comes from the stage's skid register alone, and
-``wt_ready`` from the lookup's ``miss_valid`` and ``miss_kind`` registers and
-the skid register. An assertion in the stage checks in every simulation that
-all four banks show ``wt_valid`` whenever a WRITE header is taken.
+stage now takes nothing from ``wt_valid``. A WRITE header enters the lookup's
+order queue at edge 4 and its data enters every bank's write-through buffer
+at edge 5. The header is registered on ``miss_valid`` at edge 5 at the
+earliest and taken at edge 6 at the earliest, and headers and data leave in
+the same order. A WRITE header at the stage therefore always finds its data
+at the head of all four buffers. ``miss_ready`` then comes from the stage's
+skid register alone, and ``wt_ready`` from the lookup's ``miss_valid`` and
+``miss_kind`` registers and the skid register. An assertion in the stage
+checks in every simulation that all four banks show ``wt_valid`` whenever a
+WRITE header is taken.
 
 ===============================
 11. Implementation Rules
@@ -720,7 +737,9 @@ The RTL is frozen at commit efe5767, after the last changes that the first
 routed runs called for: the NoC request stage's ready derivation (design
 review I3) and the bank's slot clock gates in groups (section 9.1). A later
 RTL change needs a reason from a report, a review finding or a failing test,
-and the core areas of section 8.2 stay as frozen with it.
+and the core areas of section 8.2 stay as frozen with it. The banks' command
+stage of section 5 is such a change, made for the setup misses of the routed
+runs (design review I5).
 
 ===============================
 12. The B0 Changes

@@ -47,26 +47,34 @@ module moire_bank
   output logic [BANK_CHAINS-1:0]       scan_out
 );
 
-  localparam int HALVES     = 2;
-  localparam int HALF_BITS  = SECTOR_BITS / HALVES;
-  localparam int HALF_BYTES = HALF_BITS / 8;
-  localparam int MASK_W     = SECTOR_BITS / 8;
-  localparam int SLOT_W     = SECTOR_BITS + MASK_W + 2 * HALVES;
+  localparam int HALVES       = 2;
+  localparam int HALF_BITS    = SECTOR_BITS / HALVES;
+  localparam int HALF_BYTES   = HALF_BITS / 8;
+  localparam int MASK_W       = SECTOR_BITS / 8;
+  localparam int SLOT_W       = SECTOR_BITS + MASK_W + 2 * HALVES;
+  localparam int HALF_GROUPS  = 4;
+  localparam int GROUP_BITS   = HALF_BITS / HALF_GROUPS;
+  localparam int GROUP_BYTES  = HALF_BYTES / HALF_GROUPS;
 
   typedef logic [HALVES-1:0][HALF_BITS-1:0] sector_t;
+
+  lk_op_e                            command_op;
+  logic [SET_W-1:0]                  command_set;
+  logic [1:0]                        command_way;
+  logic [SECTORS-1:0]                command_sector_mask;
+  logic [LANES-1:0]                  command_lane_mask;
+  logic [LANES*WORD_OFF_W-1:0]       command_word_offset;
 
   logic                              sector_hit;
   logic                              load_hit;
   logic                              store_hit;
   logic                              rmw_hit;
-  logic                              fill_op;
   logic                              fill_hit;
   logic                              push_op;
 
   logic [HALVES-1:0]                 st_half_full;
   logic [HALVES-1:0]                 st_half_partial;
 
-  logic [STORE_SLOT_W-1:0]           slot_index;
   logic [SECTOR_BITS-1:0]            slot_data;
   logic [MASK_W-1:0]                 slot_byte_mask;
   logic [HALVES-1:0]                 slot_half_full;
@@ -74,11 +82,17 @@ module moire_bank
 
   logic [SECTOR_BITS-1:0]            fill_buffer_data;
 
-  logic [SET_W-1:0]                  held_set;
-  logic [1:0]                        held_way;
-  logic [STORE_SLOT_W-1:0]           held_slot;
-  logic [HALVES-1:0]                 rmw_write;
-  logic                              rmw_pending;
+  logic                              source_fill;
+  logic                              source_hold;
+  sector_t                           source_data;
+  logic [HALVES-1:0][HALF_BYTES-1:0] source_byte_mask;
+  logic [HALVES-1:0]                 source_half_full;
+  logic [HALVES-1:0]                 source_half_partial;
+
+  logic [SET_W-1:0]                  merge_set;
+  logic [HALVES-1:0]                 merge_write;
+  logic                              merge_pending;
+  logic [HALVES-1:0][WAYS-1:0]       read_way;
 
   logic [HALVES-1:0]                 write_now;
   logic [HALVES-1:0]                 read_now;
@@ -90,33 +104,50 @@ module moire_bank
   sector_t                           way_read_data;
 
   // ---------------------------------------------------------------------------
+  // Command stage, edge 4
+  // ---------------------------------------------------------------------------
+
+  // The lookup result arrives over about 300 um of top wire, so it goes
+  // straight into registers with no logic ahead of them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_op <= LK_NONE;
+    end else begin
+      command_op <= lk_op;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_set         <= lk_set;
+    command_way         <= lk_way;
+    command_sector_mask <= lk_sector_mask;
+    command_lane_mask   <= lk_lane_mask;
+    command_word_offset <= lk_word_offset;
+  end
+
+  // ---------------------------------------------------------------------------
   // Command decode
   // ---------------------------------------------------------------------------
 
-  assign sector_hit = lk_sector_mask[bank_index];
-  assign load_hit   = (lk_op == LK_LOAD) && sector_hit;
-  assign store_hit  = ((lk_op == LK_STORE_FULL) || (lk_op == LK_STORE_RMW)) && sector_hit;
-  assign rmw_hit    = (lk_op == LK_STORE_RMW) && sector_hit;
-  assign fill_op    = (lk_op == LK_FILL);
-  assign fill_hit   = fill_op && sector_hit;
+  assign sector_hit = command_sector_mask[bank_index];
+  assign load_hit   = (command_op == LK_LOAD) && sector_hit;
+  assign store_hit  = ((command_op == LK_STORE_FULL) || (command_op == LK_STORE_RMW)) && sector_hit;
+  assign rmw_hit    = (command_op == LK_STORE_RMW) && sector_hit;
+  assign fill_hit   = (command_op == LK_FILL) && sector_hit;
 
   // every bank pushes, so the four FIFOs stay in step
-  assign push_op = (lk_op == LK_STORE_FULL) || (lk_op == LK_STORE_RMW) || (lk_op == LK_STORE_WT);
+  assign push_op = (command_op == LK_STORE_FULL) || (command_op == LK_STORE_RMW) || (command_op == LK_STORE_WT);
 
   // ---------------------------------------------------------------------------
   // Store buffer
   // ---------------------------------------------------------------------------
 
   // Each slot also keeps, per half, whether all or only some bytes are
-  // enabled, so the macro enables at edge 4 need no wide AND of the mask.
+  // enabled, so the macro enables need no wide AND of the mask.
   for (genvar h = 0; h < HALVES; h++) begin : gen_st_half
     assign st_half_full[h]    = &st_byte_mask[HALF_BYTES*h +: HALF_BYTES];
     assign st_half_partial[h] = |st_byte_mask[HALF_BYTES*h +: HALF_BYTES] && !st_half_full[h];
   end
-
-  // The write slot of a partial store carries no command, so the one slot
-  // read port serves that store's merge then.
-  assign slot_index = rmw_pending ? held_slot : lk_store_slot;
 
   moire_bank_slots #(
     .ENTRIES (STORE_SLOTS),
@@ -129,7 +160,7 @@ module moire_bank
     .write_valid (st_valid),
     .write_index (st_slot),
     .write_data  ({st_half_partial, st_half_full, st_byte_mask, st_data}),
-    .read_index  (slot_index),
+    .read_index  (lk_store_slot),
     .read_data   ({slot_half_partial, slot_half_full, slot_byte_mask, slot_data})
   );
 
@@ -152,71 +183,115 @@ module moire_bank
   );
 
   // ---------------------------------------------------------------------------
-  // Command held for edge 5
+  // Write source register, edge 4
   // ---------------------------------------------------------------------------
 
-  // read way of loads, write address of partial stores
-  always_ff @(posedge clk) begin
-    held_set  <= lk_set;
-    held_way  <= lk_way;
-    held_slot <= lk_store_slot;
-  end
+  // The store slot and the fill slot are read at edge 4. The lookup frees a
+  // store slot at edge 3 and the next store writes it at edge 5 at the
+  // earliest, and a freed fill slot takes its next beat at edge 6, so the
+  // entry loaded here is always the command's own.
+  assign source_fill = (lk_op == LK_FILL);
 
-  // partial halves to write at edge 5
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rmw_write <= '0;
-    end else begin
-      rmw_write <= {HALVES{rmw_hit}} & slot_half_partial;
+  // Held through the write slot of a partial store, whose merge at edge 6
+  // still needs the store bytes. The lookup leaves that slot empty.
+  assign source_hold = (command_op == LK_STORE_RMW);
+
+  // gated in groups of neighbouring bits, as the slots are
+  for (genvar h = 0; h < HALVES; h++) begin : gen_source_half
+    for (genvar g = 0; g < HALF_GROUPS; g++) begin : gen_group
+      localparam int DATA_LOW = HALF_BITS * h + GROUP_BITS * g;
+      localparam int MASK_LOW = HALF_BYTES * h + GROUP_BYTES * g;
+
+      logic group_clk;
+
+      moire_icg u_icg (
+        .clk       (clk),
+        .enable    (!source_hold),
+        .scan_en   (scan_en),
+        .gated_clk (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        source_data[h][GROUP_BITS*g +: GROUP_BITS]       <= source_fill ? fill_buffer_data[DATA_LOW +: GROUP_BITS]
+                                                                        : slot_data[DATA_LOW +: GROUP_BITS];
+        source_byte_mask[h][GROUP_BYTES*g +: GROUP_BYTES] <= source_fill ? '1 : slot_byte_mask[MASK_LOW +: GROUP_BYTES];
+      end
     end
   end
 
-  assign rmw_pending = |rmw_write;
+  // a fill writes both halves whole
+  always_ff @(posedge clk) begin
+    if (!source_hold) begin
+      source_half_full    <= source_fill ? '1 : slot_half_full;
+      source_half_partial <= source_fill ? '0 : slot_half_partial;
+    end
+  end
 
   // ---------------------------------------------------------------------------
-  // Macro controls
+  // Macro controls, edge 5
   // ---------------------------------------------------------------------------
 
-  // edge 4 accesses per half
-  assign write_now = {HALVES{fill_hit}} | ({HALVES{store_hit}} & slot_half_full);
-  assign read_now  = {HALVES{load_hit}} | ({HALVES{rmw_hit}} & slot_half_partial);
+  assign write_now = {HALVES{store_hit || fill_hit}} & source_half_full;
+  assign read_now  = {HALVES{load_hit}} | ({HALVES{rmw_hit}} & source_half_partial);
 
-  assign sram_addr = rmw_pending ? held_set : lk_set;
+  assign sram_addr = merge_pending ? merge_set : command_set;
 
   for (genvar w = 0; w < WAYS; w++) begin : gen_way_control
     for (genvar h = 0; h < HALVES; h++) begin : gen_half_control
-      logic command_way;
-      logic held_way_match;
+      logic command_way_match;
 
-      assign command_way    = (lk_way == 2'(w));
-      assign held_way_match = (held_way == 2'(w));
+      assign command_way_match = (command_way == 2'(w));
 
-      assign sram_enable[w][h] = (command_way && (write_now[h] || read_now[h]))
-                              || (held_way_match && rmw_write[h]);
-      assign sram_write[w][h]  = (command_way && write_now[h])
-                              || (held_way_match && rmw_write[h]);
+      assign sram_enable[w][h] = (command_way_match && (write_now[h] || read_now[h]))
+                              || (read_way[h][w] && merge_write[h]);
+      assign sram_write[w][h]  = (command_way_match && write_now[h])
+                              || (read_way[h][w] && merge_write[h]);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Read way and merge write, edge 5
+  // ---------------------------------------------------------------------------
+
+  // One-hot way of each half's read. Each half's copy takes that half's read
+  // enable, which keeps synthesis from merging the copies, and the half
+  // selects its macro data with an AND-OR from registers of its own.
+  for (genvar h = 0; h < HALVES; h++) begin : gen_read_way
+    for (genvar w = 0; w < WAYS; w++) begin : gen_way_bit
+      always_ff @(posedge clk) begin
+        read_way[h][w] <= (command_way == 2'(w)) && read_now[h];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_set <= command_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_write <= '0;
+    end else begin
+      merge_write <= {HALVES{rmw_hit}} & source_half_partial;
+    end
+  end
+
+  assign merge_pending = |merge_write;
 
   // ---------------------------------------------------------------------------
   // Write data
   // ---------------------------------------------------------------------------
 
-  // Store halves always pass through the byte merge. A fully enabled half
-  // comes out as the store data alone, so the edge-4 store write and the
-  // edge-5 merge write share one path.
+  // A fill and a fully enabled half carry an all-ones mask, so the edge-5
+  // write and the edge-6 merge share one path.
   for (genvar h = 0; h < HALVES; h++) begin : gen_write_data
     logic [HALF_BITS-1:0] bit_mask;
-    logic [HALF_BITS-1:0] merged;
 
     for (genvar b = 0; b < HALF_BYTES; b++) begin : gen_byte
-      assign bit_mask[8*b +: 8] = {8{slot_byte_mask[HALF_BYTES*h+b]}};
+      assign bit_mask[8*b +: 8] = {8{source_byte_mask[h][b]}};
     end
 
-    assign merged = (slot_data[HALF_BITS*h +: HALF_BITS] & bit_mask)
-                  | (way_read_data[h] & ~bit_mask);
-
-    assign sram_write_data[h] = fill_op ? fill_buffer_data[HALF_BITS*h +: HALF_BITS] : merged;
+    assign sram_write_data[h] = (source_data[h] & bit_mask) | (way_read_data[h] & ~bit_mask);
   end
 
   // ---------------------------------------------------------------------------
@@ -236,8 +311,15 @@ module moire_bank
     end
   end
 
-  // way of the edge-4 read
-  assign way_read_data = sram_read_data[held_way];
+  // way of the edge-5 read
+  for (genvar h = 0; h < HALVES; h++) begin : gen_way_select
+    always_comb begin
+      way_read_data[h] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        way_read_data[h] = way_read_data[h] | (sram_read_data[w][h] & {HALF_BITS{read_way[h][w]}});
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Load path
@@ -249,8 +331,8 @@ module moire_bank
     .scan_en     (scan_en),
     .bank_index  (bank_index),
     .load        (load_hit),
-    .lane_mask   (lk_lane_mask),
-    .word_offset (lk_word_offset),
+    .lane_mask   (command_lane_mask),
+    .word_offset (command_word_offset),
     .read_data   (way_read_data),
     .lane_data   (lane_data)
   );
@@ -264,8 +346,8 @@ module moire_bank
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .push           (push_op),
-    .push_data      (slot_data),
-    .push_byte_mask (slot_byte_mask),
+    .push_data      (source_data),
+    .push_byte_mask (source_byte_mask),
     .wt_valid       (wt_valid),
     .wt_ready       (wt_ready),
     .wt_data        (wt_data),
@@ -283,10 +365,11 @@ module moire_bank
   // Interface checks
   // ---------------------------------------------------------------------------
 
-  // The write slot of a partial store owns the macro address and the slot
-  // read port, so any command there but a drop would be lost or misread.
+  // The write slot of a partial store owns the macro address and the write
+  // source register, so any command there but a drop would be lost or
+  // would write the wrong bytes.
   always_ff @(posedge clk) begin
-    if (rst_n && rmw_pending) begin
+    if (rst_n && source_hold) begin
       assert ((lk_op == LK_NONE) || (lk_op == LK_STORE_DROP))
         else $error("moire_bank: command in the write slot of a partial store");
     end

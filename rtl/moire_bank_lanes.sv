@@ -10,15 +10,15 @@ module moire_bank_lanes
   input  logic                        scan_en,
   input  logic [1:0]                  bank_index,
 
-  // load command, sampled at edge 4 with the macro read
+  // load command, sampled at edge 5 with the macro read
   input  logic                        load,
   input  logic [LANES-1:0]            lane_mask,
   input  logic [LANES*WORD_OFF_W-1:0] word_offset,
 
-  // hit way's macro output, valid between edges 4 and 5
+  // hit way's macro output, valid between edges 5 and 6
   input  logic [SECTOR_BITS-1:0]      read_data,
 
-  // lanes, registered at edge 6
+  // lanes, registered at edge 7
   output logic [LINE_BITS-1:0]        lane_data
 );
 
@@ -47,7 +47,7 @@ module moire_bank_lanes
   logic [LANES-1:0][WORD_W-1:0]  lane_next;
 
   // ---------------------------------------------------------------------------
-  // Lane ownership at edge 4
+  // Lane ownership at edge 5
   // ---------------------------------------------------------------------------
 
   for (genvar i = 0; i < LANES; i++) begin : gen_owner
@@ -69,7 +69,7 @@ module moire_bank_lanes
   end
 
   // ---------------------------------------------------------------------------
-  // Sector register at edge 5
+  // Sector register at edge 6
   // ---------------------------------------------------------------------------
 
   moire_icg u_steer_icg (
@@ -86,7 +86,7 @@ module moire_bank_lanes
   end
 
   // ---------------------------------------------------------------------------
-  // Lane register at edge 6
+  // Lane register at edge 7
   // ---------------------------------------------------------------------------
 
   // The lane register is clocked once more after the last load to return to

@@ -9,7 +9,7 @@ module moire_bank_wt_fifo
   input  logic                     rst_n,
   input  logic                     scan_en,
 
-  // push at edge 4 of every store op
+  // push at edge 5 of every store op
   input  logic                     push,
   input  logic [SECTOR_BITS-1:0]   push_data,
   input  logic [SECTOR_BITS/8-1:0] push_byte_mask,

@@ -64,12 +64,12 @@ module moire_top_noc_request
   // The upstream side sees only the skid state, never noc_req_ready, so the late
   // NoC ready stays inside this stage and the partitions get a full cycle.
   //
-  // A WRITE header and its data are pushed at the same edge (edge 4 of the
-  // store): the header into the lookup's order queue, the data into every
-  // bank's write-through buffer. Headers and data leave in the same order,
-  // one data entry with each WRITE header taken here, so a WRITE header that
-  // reaches this stage always finds its data at the head of all four
-  // buffers. The handshake therefore takes nothing from wt_valid, and neither
+  // A WRITE header enters the lookup's order queue at edge 4 of its store,
+  // and its data every bank's write-through buffer at edge 5. The header
+  // reaches this stage at edge 5 at the earliest and is taken at edge 6, and
+  // headers and data leave in the same order, one data entry with each WRITE
+  // header taken here, so a WRITE header that reaches this stage always finds
+  // its data at the head of all four buffers. The handshake therefore takes nothing from wt_valid, and neither
   // ready depends on a bank output: miss_ready comes from the skid register,
   // wt_ready from the lookup's output registers and the skid register. The
   // assertion below checks the rule in every simulation.

@@ -16,7 +16,7 @@ module moire_top_response
   input  logic [REG_W-1:0]             lk_reg,
   input  logic [LANES-1:0]             lk_lane_mask,
 
-  // bank lane buses at edge 6
+  // bank lane buses at edge 7
   input  logic [LINE_BITS-1:0]         lane_data [SECTORS],
 
   // load-store unit response
@@ -31,7 +31,7 @@ module moire_top_response
   output logic                         load_done
 );
 
-  localparam int DELAY       = 3;
+  localparam int DELAY       = 4;
   localparam int TAG_BITS    = WARP_W + REG_W + LANES;
   localparam int GROUPS      = 4;
   localparam int GROUP_BITS  = LINE_BITS / GROUPS;
@@ -42,7 +42,7 @@ module moire_top_response
   logic                  tag_clk;
 
   // ---------------------------------------------------------------------------
-  // Tags, edges 4 to 6
+  // Tags, edges 4 to 7
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
@@ -62,7 +62,7 @@ module moire_top_response
   end
 
   // ---------------------------------------------------------------------------
-  // Response register, edge 7
+  // Response register, edge 8
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
