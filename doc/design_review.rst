@@ -337,7 +337,14 @@ fix is part of the specification.
        reuse, ``wt_stall`` for the write-through order, with the NoC request
        stage's assertion in every run). The timing is for the next synthesis
        and routed runs of the bank and the top, with ``flat-timing`` (own
-       check).
+       check). The change was reviewed against the specification by a
+       reader who had no part in it, with no functional fault found: store
+       ordering, slot reuse after a partial store, the write slot, fill
+       beats and fill-slot reuse, the 8-cycle response alignment, the
+       write-through order and a core reset in mid-traffic were worked
+       cycle by cycle, and the bench (16 of 16, 56 more seeds), the probe
+       build and a random bank-level probe against an in-order model
+       passed. The one fault was a stale latency of 7 in the README.
 
 ===============================
 4. Second Review Findings

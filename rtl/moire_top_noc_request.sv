@@ -69,10 +69,11 @@ module moire_top_noc_request
   // reaches this stage at edge 5 at the earliest and is taken at edge 6, and
   // headers and data leave in the same order, one data entry with each WRITE
   // header taken here, so a WRITE header that reaches this stage always finds
-  // its data at the head of all four buffers. The handshake therefore takes nothing from wt_valid, and neither
-  // ready depends on a bank output: miss_ready comes from the skid register,
-  // wt_ready from the lookup's output registers and the skid register. The
-  // assertion below checks the rule in every simulation.
+  // its data at the head of all four buffers. The handshake therefore takes
+  // nothing from wt_valid, and neither ready depends on a bank output:
+  // miss_ready comes from the skid register, wt_ready from the lookup's
+  // output registers and the skid register. The assertion below checks the
+  // rule in every simulation.
   assign data_ready     = 1'b1;
   assign upstream_valid = miss_valid & data_ready;
   assign upstream_fire  = upstream_valid & ~skid_valid;

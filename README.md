@@ -33,7 +33,7 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Core clock, setup at SS (placed, goal within 5%) | -56 ps at placement | bank -20.7 ps, lookup -4.6 ps, top +33.8 ps (-3.1 ps on global-route wires) | bank run 7, lookup run 9, top run 13 |
 | Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -35.1 ps (registers), -20.2 ps (outputs), hold -0.25 ps; bank -83.3 ps (registers), -92.1 ps (outputs), hold -13.2 ps; top -109.5 ps, hold -44.2 ps at SS and -10.0 ps at FF | lookup run 9, bank run 10, top run 21 |
 | Throughput, sustained load hits | at least 990 lines per 1,000 cycles | 1000 | testbench `workload` |
-| Load-hit latency | at most 8 cycles | 7 | testbench `workload` |
+| Load-hit latency | at most 8 cycles | 8 | testbench `workload` |
 | Store rate against a stalling NoC | not given | 897 lines per 1,000 cycles | testbench `wt_stall` |
 | Outline | 2:1 | 591.84 x 295.92 um | top run 13 |
 | Channels between partitions | at most 10 um | 8.63, 8.65 and 9.43 um | `make utilization-report` |
@@ -58,7 +58,9 @@ Closed:
 - RTL of every level at full size, frozen at commit efe5767 after the last
   changes that the routed runs called for: the NoC request stage derives
   its readies from registers (design review I3), and each bank buffer slot
-  is gated in eight groups of neighbouring bits. A self-checking top-level
+  is gated in eight groups of neighbouring bits. One change came after the
+  freeze, with its own review: a command stage at each bank's boundary
+  (design review I5), which takes the eighth cycle of a load hit. A self-checking top-level
   testbench of twelve runs passes on the RTL, with a probe build that adds
   checks inside the lookup (`tb/probes.sh`). Mutants pass their bars at
   every level, and coverage, now part of CI, passes at every level (bank
