@@ -136,6 +136,10 @@ check-faults:
 	$(call expect_failure,spare_report,SPARE REPORT FAIL .*flops on leaf clock nets, \
 	  $(CHECK_OPENROAD) -db $(CASES)/spare_report.odb tests/spare_report.tcl)
 
+	@$(call fault_input,spare_clock.odb,moire_lookup,tests/cases/spare_clock_missing.tcl)
+	$(call expect_failure,spare_report_clock,SPARE REPORT FAIL .*clocks with spare flops, \
+	  $(CHECK_OPENROAD) -db $(CASES)/spare_clock.odb tests/spare_report.tcl)
+
 	@OUTPUT=$(CASES)/scan_shift.odb $(CHECK_OPENROAD) -db $(fault_database) tests/cases/scan_shift_enable.tcl \
 	  > $(CASES)/scan_shift_case.log 2>&1 || echo 1 >> $(CASES)/missed
 	$(call expect_failure,scan_shift,SCAN SHIFT FAIL .*do not pass, \

@@ -223,7 +223,11 @@ foreach inst $spare_flops {
 # Group table
 # -----------------------------------------------------------------------------
 
+# Every group holds gates and flops, and every clock of the level has spare
+# flops in some group. A further clock's flops stand only in the groups near
+# its registers, as their leaves are built there.
 set group_misses 0
+set spare_clocks {}
 puts [format "%-6s %8s %8s %6s %6s  %-24s %s" group x y gates flops chains "flop clock nets"]
 foreach group $groups {
   set gates  0
@@ -244,11 +248,9 @@ foreach group $groups {
   puts [format "%-6s %8.2f %8.2f %6d %6d  %-24s %s" $group $x $y $gates [llength $flops] \
           [join $chains ,] [join $nets " "]]
 
-  set covered [expr {[info exists group_clocks($group)] ? $group_clocks($group) : {}}]
-  foreach clock $level_clocks {
-    if {$clock ni $covered} {
-      puts "  group $group has no spare flop on $clock"
-      incr group_misses
+  if {[info exists group_clocks($group)]} {
+    foreach clock $group_clocks($group) {
+      dict set spare_clocks $clock 1
     }
   }
   if {$gates == 0 || ![llength $flops]} {
@@ -276,8 +278,18 @@ lappend results [list "farthest logic cell" [format "%.1f um" $reach] [format "<
 lappend results [list "flops on leaf clock nets" \
                    [format "%d of %d" [expr {[llength $spare_flops] - [array size flop_miss]}] [llength $spare_flops]] \
                    "all, ungated" [expr {[array size flop_miss] == 0 && [llength $spare_flops] > 0}]]
-lappend results [list "groups with every clock" \
+set clock_misses {}
+foreach clock $level_clocks {
+  if {![dict exists $spare_clocks $clock]} {
+    puts "  no spare flop on $clock"
+    lappend clock_misses $clock
+  }
+}
+lappend results [list "groups with gates and flops" \
                    [format "%d misses" $group_misses] "none" [expr {$group_misses == 0}]]
+lappend results [list "clocks with spare flops" \
+                   [format "%d of %d" [expr {[llength $level_clocks] - [llength $clock_misses]}] [llength $level_clocks]] \
+                   "all" [expr {[llength $clock_misses] == 0 && [llength $level_clocks] > 0}]]
 lappend results [list "chains traced" \
                    [format "%d of %d" [expr {[chain_count $block] - [llength $chain_errors]}] [chain_count $block]] \
                    "all" [expr {[llength $chain_errors] == 0 && [chain_count $block] > 0}]]
@@ -287,11 +299,11 @@ puts [format "Level %s: %d groups, %.1f um2 of spares in %.1f um2 of cells, cloc
         $level [llength $groups] $spare_area [expr {$spare_area + $logic_area}] [join $level_clocks ", "]]
 puts [format "Farthest logic cell: %s" $reach_cell]
 puts ""
-puts [format "%-26s %-14s %-14s %s" check figure limit result]
+puts [format "%-28s %-14s %-14s %s" check figure limit result]
 set failed {}
 foreach result $results {
   lassign $result name figure limit pass
-  puts [format "%-26s %-14s %-14s %s" $name $figure $limit [expr {$pass ? "pass" : "FAIL"}]]
+  puts [format "%-28s %-14s %-14s %s" $name $figure $limit [expr {$pass ? "pass" : "FAIL"}]]
   if {!$pass} {
     lappend failed $name
   }

@@ -35,7 +35,10 @@ puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # -----------------------------------------------------------------------------
 
 # One strong buffer throughout, with leaves of up to 30 registers, gave the
-# least insertion delay and spread at the registers.
+# least insertion delay and spread at the registers. Leaves span at most
+# 30 um: at 60 um the gated leaves of the write-through entries were routed
+# over 164 um, 61 um of it on M3, and their 9 registers saw 197 ps of clock
+# slew against the 60 ps limit (bank run 10).
 set clock_buffer BUFx16f_ASAP7_75t_L
 
 repair_clock_inverters
@@ -47,7 +50,7 @@ clock_tree_synthesis \
   -root_buf                     $clock_buffer \
   -sink_clustering_enable \
   -sink_clustering_size         30 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_max_diameter 30 \
   -apply_ndr                    none \
   -repair_clock_nets
 
@@ -127,6 +130,84 @@ foreach entry $macro_clock_pins {
           [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   incr index
 }
+
+# -----------------------------------------------------------------------------
+# Spare flops on working leaves
+# -----------------------------------------------------------------------------
+
+# The tree builder clusters sinks by place, so a spare group's flops often
+# formed a leaf of their own (91 of 110 on bank run 10). A B0 change may only
+# take a spare flop from a leaf that already clocks working registers, so
+# each such flop moves to the nearest of those, and a leaf buffer left
+# without a load is removed.
+proc working_leaf {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]] && ![string match spare* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved_spares 0
+set emptied      {}
+foreach clock [all_clocks] {
+  set port  [get_full_name [lindex [get_property $clock sources] 0]]
+  set root  [[$block findBTerm $port] getNet]
+  set working {}
+  foreach leaf [leaf_nets $root] {
+    if {[working_leaf $leaf]} {
+      lappend working $leaf
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match spare*_[get_full_name $clock] [$inst getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set old_net   [$clock_pin getNet]
+    if {[working_leaf $old_net] || ![llength $working]} {
+      continue
+    }
+    lassign [iterm_point $clock_pin] x y
+    set best_net      ""
+    set best_distance 1e12
+    foreach leaf $working {
+      foreach iterm [$leaf getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [iterm_point $iterm] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best_net      $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    $clock_pin connect $best_net
+    dict set emptied [$old_net getName] $old_net
+    incr moved_spares
+  }
+}
+
+# A leaf buffer with no load left goes, with its net.
+set removed_leaves 0
+dict for {name net} $emptied {
+  if {[llength [$net getITerms]] > 1} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    odb::dbInst_destroy [$driver getInst]
+  }
+  odb::dbNet_destroy $net
+  incr removed_leaves
+}
+puts "Spare flops moved to working leaves: $moved_spares, leaf buffers removed: $removed_leaves"
 
 global_connect
 

@@ -2,28 +2,51 @@
 # spares.tcl : spare groups of gates and scan flops
 # =============================================================================
 
-# Each group holds ten gates and a tie cell on RVT, two scan flops on the main
-# clock and one on each further clock. Gates are dont_touch. Flops stay free,
-# so that the tree builder can drive them from a leaf of their clock.
+# Each group holds ten gates and a tie cell on RVT and two scan flops on the
+# main clock. A group within reach of a further clock's registers also holds
+# one flop of that clock, so that its spares sit on leaves near that logic.
+# Gates are dont_touch. Flops stay free, so that the tree builder can drive
+# them from a leaf of their clock.
 set spare_gates {NAND2x1 NOR2x1 INVx2 AOI22x1 OAI22x1 AND2x2 OR2x2 XOR2x2 MAJx2 BUFx2}
 set spare_reach 25.0
-set spare_share 0.02
+
+# Repair, hold and tree buffers grow the cell area by about 10% after this
+# stage, which left the partitions at 1.87% and 1.83% of their final cell
+# area (bank run 10, lookup run 9). The groups are sized for 2.5% now.
+set spare_share 0.025
 
 # -----------------------------------------------------------------------------
 # Clock nets
 # -----------------------------------------------------------------------------
 
 # The port net of each clock drives ungated flops directly, so it is a leaf net.
-set spare_flops {}
+# The first clock is the main one.
+set spare_flops    {}
+set further_clocks {}
 foreach clock [all_clocks] {
   set port [get_full_name [lindex [get_property $clock sources] 0]]
   set net  [[$block findBTerm $port] getNet]
-  set count [expr {[llength $spare_flops] ? 1 : 2}]
-  for {set i 0} {$i < $count} {incr i} {
-    lappend spare_flops [list [get_full_name $clock] $net]
+  if {![llength $spare_flops]} {
+    lappend spare_flops [list [get_full_name $clock] $net] [list [get_full_name $clock] $net]
+  } else {
+    lappend further_clocks [list [get_full_name $clock] $net]
   }
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Registers of a further clock, by place
+proc register_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend points [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                           [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  return $points
+}
 
 # -----------------------------------------------------------------------------
 # Group size
@@ -119,6 +142,37 @@ while {1} {
   set columns [expr {max(1, int(round(sqrt($needed * $core_width / $core_height))))}]
 }
 
+# A further clock gets its flops in the groups within reach of its registers,
+# or in the group nearest to them when none is.
+set further_sites {}
+set further_count 0
+foreach further $further_clocks {
+  lassign $further clock clock_net
+  set points [register_points $clock_net]
+  if {![llength $points]} {
+    error "no register on clock $clock for its spare flops"
+  }
+  set nearest_group    0
+  set nearest_distance 1e9
+  set index 0
+  foreach site $sites {
+    lassign [nearest $site $points] distance
+    if {$distance <= $spare_reach} {
+      dict set further_sites $clock $index 1
+      incr further_count
+    }
+    if {$distance < $nearest_distance} {
+      set nearest_group    $index
+      set nearest_distance $distance
+    }
+    incr index
+  }
+  if {![dict exists $further_sites $clock]} {
+    dict set further_sites $clock $nearest_group 1
+    incr further_count
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Groups
 # -----------------------------------------------------------------------------
@@ -150,8 +204,15 @@ foreach site $sites {
     lappend spare_gate_insts $inst
   }
 
+  set group_flops $spare_flops
+  foreach further $further_clocks {
+    if {[dict exists $further_sites [lindex $further 0] $group]} {
+      lappend group_flops $further
+    }
+  }
+
   set index 0
-  foreach flop $spare_flops {
+  foreach flop $group_flops {
     lassign $flop clock clock_net
     set inst [odb::dbInst_create $block $flop_master spare${group}_flop${index}_$clock]
     set x    [place_spare $inst $x $y]
@@ -178,9 +239,9 @@ foreach point $logic_points {
   set worst [expr {max($worst, [lindex [nearest $point $sites] 0])}]
 }
 
-set spare_area [expr {[llength $sites] * $group_area}]
+set spare_area [expr {[llength $sites] * $group_area + $further_count * [master_area $flop_master]}]
 puts [format "Spare groups %d, %d gates and %d flops, %.1f um2, %.2f%% of %.1f um2 of logic cells" \
         [llength $sites] [expr {[llength $sites] * [llength $spare_gates]}] \
-        [expr {[llength $sites] * [llength $spare_flops]}] $spare_area \
+        [expr {[llength $sites] * [llength $spare_flops] + $further_count}] $spare_area \
         [expr {100.0 * $spare_area / $logic_area}] $logic_area]
 puts [format "Farthest logic cell from a spare group %.1f um" $worst]
