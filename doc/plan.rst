@@ -591,6 +591,31 @@ Die             46          183.0       57.9        344            21.0
 The logic figures are estimates that the workload run's activity replaces.
 The die current includes all four banks.
 
+The straps of each grid are sized from the current that reaches them. The
+sign-off analysis feeds a partition at its M6 pins and the top at its M7
+pins, so the drop of a level lies in the layers below its pins. The layers'
+sheet resistances are those of the sign-off analysis (M5 0.463, M6 0.38 and
+M7 0.401 ohm a square, V6 8.2 ohm a cut). The grids and their worst drops
+are listed below, from the powers of the workload run (bank 72 mW, lookup
+93 mW, 400 mW in all).
+
+==============  =========================  ========  =========  ===========================================
+Level           Straps                     Width     Pitch      Reason
+==============  =========================  ========  =========  ===========================================
+partitions      M5 and M6, supply pins     0.120 um  5.40 um    bank 0.65% VDD, 0.72% VSS (bank run 10)
+                                           0.288 um
+lookup          M5 over payload macros     0.120 um  1.08 um    2.1 mA a macro on four straps (estimate)
+top             M7, supply pins            0.288 um  5.44 um    5.1 mA a bank M6 pin, see below
+==============  =========================  ========  =========  ===========================================
+
+A replay payload macro is 6.1 um wide, so the 5.4 um pitch gave it one M5
+strap of each net and its 2.1 mA dropped 20 mV there (2.82%, lookup run 9).
+At the top, the analysis lays each bank's current (103 mA) on its 20 VDD
+pins at one column, and the current runs along the 0.288 um M6 pin to the
+nearest M7 strap, at most half the M7 pitch away: 15 mV along M6 and 1 mV
+in the cuts at a pitch of 10.88 um (2.35%, top run 21), and about 8 mV and
+2 mV at 5.44 um (estimates).
+
 ===============================
 10. Port Budgets
 ===============================

@@ -36,12 +36,27 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # The macros' supply pins are M4 bars across their full width, which M5 straps
 # take up and hand to the M6 straps above.
-define_pdn_grid -name macros -macro -cells $env(MACROS) -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+set payload_macros [lsearch -all -inline $env(MACROS) fakeregfile_32x46]
+set other_macros   [lsearch -all -inline -not $env(MACROS) fakeregfile_32x46]
+
+define_pdn_grid -name macros -macro -cells $other_macros -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# A replay payload macro is 6 um wide, so the 5.4 um pitch gave it one M5
+# strap of each net, and the 1.5 mW of each macro dropped 20 mV on it (lookup
+# run 9). These macros get a strap of each net every 1.08 um instead.
+if {[llength $payload_macros]} {
+  define_pdn_grid -name payload -macro -cells $payload_macros -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+
+  add_pdn_stripe -grid payload -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 1.5
+
+  add_pdn_connect -grid payload -layers {M4 M5}
+  add_pdn_connect -grid payload -layers {M5 M6}
+}
 
 pdngen
 

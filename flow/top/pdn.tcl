@@ -26,7 +26,15 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.480 -pitch 10.88 -offset 2.000
+
+# Signoff lays each partition's current on its M6 pins at one column, from
+# where it runs along the M6 pins to the nearest M7 strap of its net. At a
+# 10.88 um pitch that column lay up to 5.4 um from a VDD strap and read a drop
+# of 2.35% (top run 21, 15 mV along the M6 pins and 1 mV in the V6 cuts). At
+# half the pitch the M6 share halves, and straps of 0.288 um keep nine cuts a
+# crossing, for about 10 mV (1.4%) at the worst column and four more M7
+# tracks in every 10.88 um.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 2.432 -pitch 5.44  -offset 2.000
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
