@@ -33,14 +33,21 @@ if {[catch {global_route -congestion_report_file $reports/7_route_congestion.rpt
   error "Global route overflow, see $reports/7_route_congestion.rpt: $message"
 }
 
+# The port budgets count from the registers' mean clock arrival, which moves
+# with the parasitics, so the SDC is read again after each estimate.
 estimate_parasitics -global_routing
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
 report_corner_slack groute
 
 # -----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
 
-repair_design
+# Slew and load are repaired with a margin, since the routed nets of the
+# crowded macro channels came out slower than their global routes (366 slew
+# misses on bank run 10, none at global route).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 50 -verbose
 
@@ -61,6 +68,8 @@ if {$full_route} {
 }
 
 estimate_parasitics -global_routing
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
 report_corner_slack repaired
 
 # Legalizing the first round's hold buffers moves their neighbours and
@@ -79,6 +88,8 @@ detailed_placement -max_displacement {40 90}
 global_route -end_incremental -congestion_report_file $reports/7_route_congestion_repair2.rpt
 
 estimate_parasitics -global_routing
+read_sdc $env(SDC)
+set_propagated_clock [all_clocks]
 report_corner_slack repaired2
 
 report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 \
