@@ -40,38 +40,42 @@ set core_outside [at_mean_arrival core_clk]
 # core_clk interfaces
 # -----------------------------------------------------------------------------
 
-# lookup result: 880 ps leaves the lookup and 200 um of top wire, for 721 ps to eight macros
+# Budgets from flat timing of top run 21 (plan, section 10.2): the latest
+# and earliest arrival at the bank's own loads, from its mean clock arrival,
+# a few ps beyond the worst bit.
+
+# lookup result, into the command stage
 set lookup_inputs [get_ports lk_*]
-set_input_delay  {*}$core_outside -max 360 $lookup_inputs
-set_input_delay  {*}$core_outside -min 0   $lookup_inputs
+set_input_delay  {*}$core_outside -max 640 $lookup_inputs
+set_input_delay  {*}$core_outside -min 60  $lookup_inputs
 
 # store data: top LSU stage register to a north bank over the south bank
 set store_inputs [get_ports st_*]
-set_input_delay  {*}$core_outside -max 300 $store_inputs
-set_input_delay  {*}$core_outside -min 0   $store_inputs
+set_input_delay  {*}$core_outside -max 530 $store_inputs
+set_input_delay  {*}$core_outside -min -15 $store_inputs
 
 # fill beat: top fill buffer to a south bank over the north bank
 set fill_inputs [get_ports fill_*]
-set_input_delay  {*}$core_outside -max 250 $fill_inputs
-set_input_delay  {*}$core_outside -min 0   $fill_inputs
+set_input_delay  {*}$core_outside -max 660 $fill_inputs
+set_input_delay  {*}$core_outside -min 40  $fill_inputs
 
-# write-through head: 170 um of top wire and the NoC stage select
+# write-through head: top wire to the NoC request stage's skid register
 set write_through_outputs [get_ports -filter "direction == output" wt_*]
-set_output_delay {*}$core_outside -max 540 $write_through_outputs
+set_output_delay {*}$core_outside -max 240 $write_through_outputs
 set_output_delay {*}$core_outside -min 0   $write_through_outputs
 
-# write-through ready: the top's select after noc_req_ready at 610 ps, then 170 um
-set_input_delay  {*}$core_outside -max 810 [get_ports wt_ready]
-set_input_delay  {*}$core_outside -min 0   [get_ports wt_ready]
+# write-through ready: the lookup's output registers through the NoC stage
+set_input_delay  {*}$core_outside -max 560 [get_ports wt_ready]
+set_input_delay  {*}$core_outside -min 120 [get_ports wt_ready]
 
 # lane data: 290 um of top wire, two OR levels and the response register setup
 set lane_outputs [get_ports lane_data*]
-set_output_delay {*}$core_outside -max 700 $lane_outputs
+set_output_delay {*}$core_outside -max 720 $lane_outputs
 set_output_delay {*}$core_outside -min 0   $lane_outputs
 
 # reset: top synchronizer to the farthest partition pin
-set_input_delay  {*}$core_outside -max 400 [get_ports rst_n]
-set_input_delay  {*}$core_outside -min 0   [get_ports rst_n]
+set_input_delay  {*}$core_outside -max 450 [get_ports rst_n]
+set_input_delay  {*}$core_outside -min 90  [get_ports rst_n]
 
 # bank index: tie cell at the top and its wire
 set_input_delay  {*}$core_outside -max 100 [get_ports bank_index*]

@@ -44,51 +44,58 @@ set ring_outside [at_mean_arrival ring_clk]
 # core_clk interfaces
 # -----------------------------------------------------------------------------
 
-# request: the LSU pins' 500 ps plus 60 um of top wire to the lookup's south end
-set request_inputs [get_ports -filter "direction == input" req_*]
-set_input_delay  {*}$core_outside -max 560 $request_inputs
-set_input_delay  {*}$core_outside -min 0   $request_inputs
+# Budgets from flat timing of top run 21 (plan, section 10.2): the latest
+# and earliest arrival at the lookup's own loads, from its mean clock
+# arrival, and the time after an output pin, a few ps beyond the worst bit.
+# The lookup's clock arrives after the top's LSU stage and L2 TLB registers,
+# so their inputs may change before it at SS and FF both.
 
-# request ready, store slot and sweep: the top's lsu_req_ready budget of 450 ps plus 70 ps of top wire
+# request: the LSU stage register, and the partial flag after its mask AND
+set request_inputs [get_ports -filter "direction == input" req_*]
+set_input_delay  {*}$core_outside -max 720 $request_inputs
+set_input_delay  {*}$core_outside -max 850 [get_ports req_partial]
+set_input_delay  {*}$core_outside -min -45 $request_inputs
+
+# request ready, store slot and sweep: into the top's LSU stage
 set request_outputs [get_ports -filter "direction == output" req_*]
-set_output_delay {*}$core_outside -max 520 $request_outputs
+set_output_delay {*}$core_outside -max 570 $request_outputs
 set_output_delay {*}$core_outside -min 0   $request_outputs
 
-# lookup result: 200 um of top wire (160 ps) and 721 ps inside a bank
+# lookup result: top wire into the banks' command stage and the response tags
 set lookup_outputs [get_ports lk_*]
-set_output_delay {*}$core_outside -max 880 $lookup_outputs
+set_output_delay {*}$core_outside -max 480 $lookup_outputs
 set_output_delay {*}$core_outside -min 0   $lookup_outputs
 
 # fill beat: top fill buffer above the lookup
 set fill_inputs [get_ports fill_*]
-set_input_delay  {*}$core_outside -max 150 $fill_inputs
-set_input_delay  {*}$core_outside -min 0   $fill_inputs
+set_input_delay  {*}$core_outside -max 220 $fill_inputs
+set_input_delay  {*}$core_outside -min 20  $fill_inputs
 
-# miss and write-through headers: 30 um of top wire and the NoC request stage
+# miss and write-through headers: top wire and the NoC request stage
 set miss_outputs [get_ports -filter "direction == output" miss_*]
-set_output_delay {*}$core_outside -max 400 $miss_outputs
+set_output_delay {*}$core_outside -max 510 $miss_outputs
 set_output_delay {*}$core_outside -min 0   $miss_outputs
 
-# miss ready: the top's select after noc_req_ready at 610 ps, then 30 um
-set_input_delay  {*}$core_outside -max 700 [get_ports miss_ready]
-set_input_delay  {*}$core_outside -min 0   [get_ports miss_ready]
+# miss ready: the NoC request stage's skid register
+set_input_delay  {*}$core_outside -max 180 [get_ports miss_ready]
+set_input_delay  {*}$core_outside -min 15  [get_ports miss_ready]
 
 # READ taken: a NoC stage register in the north strip above the lookup
 set sent_inputs [get_ports miss_sent*]
-set_input_delay  {*}$core_outside -max 150 $sent_inputs
+set_input_delay  {*}$core_outside -max 210 $sent_inputs
 set_input_delay  {*}$core_outside -min 0   $sent_inputs
 
-# L2 TLB: passed through the top, 555 ps outside it plus 55 ps of north strip wire
+# L2 TLB: passed through the top, 555 ps outside it plus the north strip wire
 set l2tlb_inputs  [get_ports -filter "direction == input"  l2tlb_*]
 set l2tlb_outputs [get_ports -filter "direction == output" l2tlb_*]
-set_input_delay  {*}$core_outside -max 610 $l2tlb_inputs
-set_input_delay  {*}$core_outside -min 0   $l2tlb_inputs
+set_input_delay  {*}$core_outside -max 770 $l2tlb_inputs
+set_input_delay  {*}$core_outside -min -60 $l2tlb_inputs
 set_output_delay {*}$core_outside -max 610 $l2tlb_outputs
 set_output_delay {*}$core_outside -min 0   $l2tlb_outputs
 
 # core reset: top synchronizer to the farthest partition pin
-set_input_delay  {*}$core_outside -max 400 [get_ports rst_n]
-set_input_delay  {*}$core_outside -min 0   [get_ports rst_n]
+set_input_delay  {*}$core_outside -max 230 [get_ports rst_n]
+set_input_delay  {*}$core_outside -min 60  [get_ports rst_n]
 
 # Scan ports stay timed while scan is idle, with half a period each way.
 set core_scan_in  [get_ports {scan_in[0]  scan_in[1]}]
