@@ -198,16 +198,19 @@ eco-$(2): final-$(2)
 	  $(call openroad_layout,$(1)) flow/scripts/eco.tcl)
 
 # Views of the routed level for the top, one corner a session, from its
-# extracted parasitics and an SDC without the input driver, which the timing
-# model would otherwise count into every arc. The placed views of abstract-
-# stay as they are.
+# extracted parasitics and an SDC without the input driver and the output
+# load, which the timing model would otherwise count into every arc. The
+# timer keeps the output load in the clock-to-output arcs even though the
+# model writer sets it aside, and the top adds its own load to them. The
+# placed views of abstract- stay as they are.
 views-$(2): final-$(2)
 	$$(call stage,$(1),views, \
 	  $(BUILD)/$(1)/8_final.odb $(BUILD)/$(1)/8_final.spef flow/scripts/load.tcl flow/scripts/block_lef.tcl flow/scripts/views.tcl \
+	  flow/scripts/view_arcs.tcl \
 	  constraints/$(1).func.sdc, \
 	  $(foreach corner,SS TT FF,$(BUILD)/$(1)/routed_views/$(1)_$(corner).lib) $(BUILD)/$(1)/routed_views/$(1).lef, \
 	  mkdir -p $(BUILD)/$(1)/routed_views && \
-	  grep -v "^set_driving_cell" constraints/$(1).func.sdc > $(BUILD)/$(1)/routed_views/$(1).views.sdc && \
+	  grep -v -e "^set_driving_cell" -e "^set_load" constraints/$(1).func.sdc > $(BUILD)/$(1)/routed_views/$(1).views.sdc && \
 	  $(foreach corner,SS TT FF,$$(call stage_env,$(1)) CORNER=$(corner) INPUT_DB=$(BUILD)/$(1)/8_final.odb \
 	    SDC=$(BUILD)/$(1)/routed_views/$(1).views.sdc $(call openroad_layout,$(1)) flow/scripts/views.tcl &&) true)
 
@@ -216,10 +219,11 @@ views-$(2): final-$(2)
 # reads the routed views.
 cts-views-$(2): cts-$(2)
 	$$(call stage,$(1),cts_views, \
-	  $(BUILD)/$(1)/6_cts.odb flow/scripts/load.tcl flow/scripts/block_lef.tcl flow/scripts/views.tcl constraints/$(1).func.sdc, \
+	  $(BUILD)/$(1)/6_cts.odb flow/scripts/load.tcl flow/scripts/block_lef.tcl flow/scripts/views.tcl \
+	  flow/scripts/view_arcs.tcl constraints/$(1).func.sdc, \
 	  $(foreach corner,SS TT FF,$(BUILD)/$(1)/cts_views/$(1)_$(corner).lib) $(BUILD)/$(1)/cts_views/$(1).lef, \
 	  mkdir -p $(BUILD)/$(1)/cts_views && \
-	  grep -v "^set_driving_cell" constraints/$(1).func.sdc > $(BUILD)/$(1)/cts_views/$(1).views.sdc && \
+	  grep -v -e "^set_driving_cell" -e "^set_load" constraints/$(1).func.sdc > $(BUILD)/$(1)/cts_views/$(1).views.sdc && \
 	  $(foreach corner,SS TT FF,$$(call stage_env,$(1)) CORNER=$(corner) INPUT_DB=$(BUILD)/$(1)/6_cts.odb \
 	    SPEF=none VIEWS_DIR=cts_views SDC=$(BUILD)/$(1)/cts_views/$(1).views.sdc \
 	    $(call openroad_layout,$(1)) flow/scripts/views.tcl &&) true)

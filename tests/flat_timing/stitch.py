@@ -97,6 +97,29 @@ class Spef:
             sys.exit(f"stitch: {self.path}: no nets")
 
 
+def own_names(name, instances, caps, ress):
+    """Names the nodes that a joined net takes from a partition after the net.
+
+    The timer keeps a capacitor only on a node of the net being read. A joined
+    net's nodes inside a partition are named after the partition's own net
+    (u_lookup/clk:58), so their coupling capacitors were dropped (6 fF of
+    22 fF on the lookup's clock net). Every such node on the net's resistors
+    becomes a subnode of the top net. Coupling capacitors of other nets name
+    them as their far node, which the timer does not look up.
+    """
+    names = {}
+    for nodes, value in ress:
+        for node in nodes:
+            head, colon, tail = node.rpartition(":")
+            if colon and head != name and node not in names and (tail.isdigit() or head in instances):
+                names[node] = f"{name}:{9000000 + len(names)}"
+    if not names:
+        return caps, ress
+    caps = [([names.get(node, node) for node in nodes], value) for nodes, value in caps]
+    ress = [([names.get(node, node) for node in nodes], value) for nodes, value in ress]
+    return caps, ress
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("top")
@@ -123,6 +146,7 @@ def main():
     merged = {}
     inner = []
     joined = 0
+    instances = {item.split("=", 1)[0] for item in args.partitions}
     for item in args.partitions:
         instance, path = item.split("=", 1)
         part = Spef(path)
@@ -194,8 +218,7 @@ def main():
             ress = net["res"]
             if extra:
                 conns = [conn for conn in conns if plain(conn[1]) not in extra["pins"]] + extra["conn"]
-                caps = caps + extra["cap"]
-                ress = ress + extra["res"]
+                caps, ress = own_names(name, instances, caps + extra["cap"], ress + extra["res"])
             write(name, conns, caps, ress)
         for net in inner:
             write(net["name"], net["conn"], net["cap"], net["res"])
