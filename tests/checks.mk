@@ -29,7 +29,7 @@ FINAL          ?= 0
 # then.
 hook_database = $(if $(filter 1,$(FINAL)),$(BUILD)/moire_lookup/8_final.odb,$(call check_database,moire_lookup))
 
-.PHONY: xcheck check-faults flat-timing utilization-report hook-check own-checks
+.PHONY: xcheck check-faults flat-timing port-budgets utilization-report hook-check own-checks
 .PHONY: $(foreach level,$(CHECK_LEVELS),vt-share-$(level) spare-report-$(level) scan-shift-$(level) clock-tree-$(level))
 
 # -----------------------------------------------------------------------------
@@ -59,6 +59,11 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call level_checks,$(level))))
 
 flat-timing:
 	FINAL=$(FINAL) tests/flat_timing/run.sh
+
+# Partition port budgets read from flat timing of the routed levels, the
+# source of the budget table in the plan (section 10.2). Not a check.
+port-budgets:
+	FINAL=1 tests/flat_timing/budgets.sh
 
 utilization-report:
 	@mkdir -p $(OWN_BUILD)/utilization
