@@ -53,6 +53,7 @@ set ring_outside [at_mean_arrival ring_clk]
 # request: the LSU stage register, and the partial flag after its mask AND
 set request_inputs [get_ports -filter "direction == input" req_*]
 set_input_delay  {*}$core_outside -max 720 $request_inputs
+set_input_delay  {*}$core_outside -max 610 [get_ports {req_va* req_valid req_store}]
 set_input_delay  {*}$core_outside -max 850 [get_ports req_partial]
 set_input_delay  {*}$core_outside -min -45 $request_inputs
 
@@ -89,6 +90,8 @@ set_input_delay  {*}$core_outside -min 0   $sent_inputs
 set l2tlb_inputs  [get_ports -filter "direction == input"  l2tlb_*]
 set l2tlb_outputs [get_ports -filter "direction == output" l2tlb_*]
 set_input_delay  {*}$core_outside -max 770 $l2tlb_inputs
+set_input_delay  {*}$core_outside -max 660 [get_ports l2tlb_rsp_id*]
+set_input_delay  {*}$core_outside -max 625 [get_ports {l2tlb_req_ready l2tlb_rsp_valid}]
 set_input_delay  {*}$core_outside -min -60 $l2tlb_inputs
 set_output_delay {*}$core_outside -max 610 $l2tlb_outputs
 set_output_delay {*}$core_outside -min 0   $l2tlb_outputs
