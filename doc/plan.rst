@@ -644,51 +644,59 @@ Ports                  Input        Output       Inside the top
 ---------------
 
 Partition budgets split each crossing path of 1081 ps between the partition
-and the top. They are derived from the top's budgets and the floorplan with
-these planning figures (estimates): 70 ps clock-to-output of an LVT flop at
-SS, 30 ps flop setup, 55 ps macro setup, and 0.8 ps/um for a buffered route.
-The input delay is the time outside the partition before its pin, and the
-output delay the time outside after its pin. The budgets are listed below.
+and the top. They are read from flat timing of the routed levels
+(``make port-budgets``, on top run 21 with bank run 10 and lookup run 9),
+which gives for every partition pin the latest and earliest arrival at the
+partition's own loads and, for an output, the time that the path still takes
+after the pin. Each figure counts from the partition's mean register clock
+arrival, as the SDC does, and the budget is the worst bit's figure rounded up
+by a few ps. An input budget is the time outside before the pin, an output
+budget the time outside after it. The budgets are listed below, with the
+derived worst bit in parentheses where it differs.
 
-================================  =========  =========  ==========  ===============================================
-Ports                             Input      Output     Inside      Basis
-================================  =========  =========  ==========  ===============================================
-lookup ``req_`` inputs            560 ps                521 ps      ``lsu_req_`` 500 ps plus 60 um of top wire
-lookup ``req_ready``, slot,                  520 ps     561 ps      ``lsu_req_ready`` 450 ps plus 70 ps of top wire
-sweep
-lookup ``lk_``                               880 ps     201 ps      200 um of top wire (160 ps) and the bank's 721 ps
-bank ``lk_``                      360 ps                721 ps      Command stage and the store slot read
-bank ``st_``                      300 ps                781 ps      Store stage to a north bank over the south bank
-lookup ``fill_``                  150 ps                931 ps      Fill buffer above the lookup
-bank ``fill_``                    250 ps                831 ps      Fill buffer to a south bank over the north bank
-bank ``lane_data``                           700 ps     381 ps      290 um of top wire, two OR levels, setup
-bank ``wt_`` outputs                         540 ps     541 ps      170 um of top wire and the NoC stage select
-bank ``wt_ready``                 810 ps                271 ps      Derived in the top, see below
-lookup ``miss_`` outputs                     400 ps     681 ps      30 um of top wire and the NoC stage
-lookup ``miss_ready``             700 ps                381 ps      Derived in the top, see below
-lookup ``miss_sent`` inputs       150 ps                931 ps      NoC request stage register in the north strip
-lookup ``l2tlb_``                 610 ps     610 ps     471 ps      555 ps plus 55 ps of north strip wire
-lookup ``ring_``                  4 ns       4 ns       6 ns        ring_clk, 10 ns period
-partition ``rst_n``               400 ps                681 ps      Synchronizer to the farthest partition pin
-partition ``scan_`` (shift)       4.4 ns     4.4 ns     5.6 ns      4 ns at the top plus 400 um of wire
-================================  =========  =========  ==========  ===============================================
+===================================  ==============  ============  ===============================================
+Ports                                Maximum         Minimum       Path outside the partition
+===================================  ==============  ============  ===============================================
+lookup ``req_`` inputs               720 (714)       -45 (-41)     LSU stage register, ``lsu_req_`` pins
+lookup ``req_va``, valid, store      610 (605)       -45 (-40)     LSU stage register
+lookup ``req_partial``               850 (839)       -45 (12)      LSU stage and its byte-mask AND
+lookup ``req_`` outputs              570 (564)       0             into the LSU stage
+lookup ``lk_`` outputs               480 (see text)  0             top wire into the banks' command stage
+bank ``lk_`` inputs                  640 (627)       60 (69)       lookup registers and top wire
+bank ``lk_op``, slots, sector mask   500 (486)       60 (79)       the same, into the write source select
+bank ``st_`` controls and mask       530 (518)       -15 (-10)     LSU stage to a north bank over the south one
+bank ``st_data``                     320 (312)       -15 (-10)     the same
+bank ``fill_`` controls              610 (601)       40 (174)      fill buffer to a south bank over the north one
+bank ``fill_data``                   660 (654)       40 (42)       the same
+lookup ``fill_``                     220 (215)       20 (25)       fill buffer above the lookup
+bank ``lane_data``                   720 (709)       0             top wire, two OR levels, response register
+bank ``wt_`` outputs                 240 (225)       0             top wire to the NoC stage's skid register
+bank ``wt_ready``                    560 (547)       120 (132)     lookup registers through the NoC stage
+lookup ``miss_`` outputs             510 (501)       0             NoC request stage
+lookup ``miss_ready``                180 (168)       15 (20)       NoC stage skid register
+lookup ``miss_sent`` inputs          210 (201)       0 (3)         NoC stage register in the north strip
+lookup ``l2tlb_rsp_`` data           770 (759)       -60 (-57)     ``l2tlb_`` pins and the north strip
+lookup ``l2tlb_rsp_id``              660 (654)       -60 (-51)     the same
+lookup ``l2tlb_`` ready and valid    625 (617)       -60 (-57)     the same
+lookup ``l2tlb_`` outputs            610 (600)       0             the same
+bank ``rst_n``                       450 (443)       90 (94)       top synchronizer
+lookup ``rst_n``                     230 (219)       60 (65)       top synchronizer
+lookup ``ring_``                     4 ns            0             ring_clk, 10 ns period
+partition ``scan_`` (func, idle)     555             0             half a period each way
+===================================  ==============  ============  ===============================================
 
-The ``wt_ready`` and ``miss_ready`` budgets were set for a top that derives
-them from ``noc_req_ready`` in the same cycle. The top derived them at first
-from the banks' ``wt_valid``, the lookup's ``miss_kind`` and the state of its
-own NoC request stage, and the project's flat timing of the placed levels
-(estimated wires, ideal clocks) had ``wt_ready`` arrive at 1,299 to 1,384 ps
-against the 810 ps budget and ``miss_ready`` at 850 ps against 700 ps. The
-stage now takes nothing from ``wt_valid``. A WRITE header enters the lookup's
-order queue at edge 4 and its data enters every bank's write-through buffer
-at edge 5. The header is registered on ``miss_valid`` at edge 5 at the
-earliest and taken at edge 6 at the earliest, and headers and data leave in
-the same order. A WRITE header at the stage therefore always finds its data
-at the head of all four buffers. ``miss_ready`` then comes from the stage's
-skid register alone, and ``wt_ready`` from the lookup's ``miss_valid`` and
-``miss_kind`` registers and the skid register. An assertion in the stage
-checks in every simulation that all four banks show ``wt_valid`` whenever a
-WRITE header is taken.
+The minimum budgets of the lookup's request and L2 TLB inputs are negative,
+because the lookup's clock arrives after the top's LSU stage and the
+registers of the ``l2tlb_`` ports (top run 21 missed hold on ``lsu_req_va``
+into the lookup by 44 ps at SS), so the lookup holds those inputs itself.
+The maximum of the lookup's ``lk_`` outputs was derived for the banks of
+run 10, whose macros took the result in the same cycle (996 ps for
+``lk_op``). With the banks' command stage (design review I5) it is the top
+wire (up to 350 ps for ``lk_lane_mask``), the bank's 65 ps to its command
+register or 275 ps to the write source register, less the 30 ps by which
+the lookup's reference arrives after the bank's. Output minimums are left
+at zero, which asks each output to change no earlier than the hold
+uncertainty after the reference.
 
 ===============================
 11. Implementation Rules
