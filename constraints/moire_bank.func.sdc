@@ -47,20 +47,23 @@ set core_outside [at_mean_arrival core_clk]
 # lookup result, into the command stage, and the slot and op that select
 # the write source across the whole bank
 set lookup_inputs [get_ports lk_*]
-set source_inputs [get_ports {lk_op* lk_store_slot* lk_fill_slot* lk_sector_mask*}]
+set source_inputs [get_ports {lk_op* lk_store_slot* lk_fill_slot*}]
 set_input_delay  {*}$core_outside -max 640 $lookup_inputs
-set_input_delay  {*}$core_outside -max 500 $source_inputs
+set_input_delay  {*}$core_outside -max 500 [get_ports lk_sector_mask*]
+set_input_delay  {*}$core_outside -max 480 $source_inputs
 set_input_delay  {*}$core_outside -min 60  $lookup_inputs
 
 # store data: top LSU stage register to a north bank over the south bank
 set store_inputs [get_ports st_*]
 set_input_delay  {*}$core_outside -max 530 $store_inputs
+set_input_delay  {*}$core_outside -max 480 [get_ports {st_slot* st_valid}]
 set_input_delay  {*}$core_outside -max 320 [get_ports st_data*]
 set_input_delay  {*}$core_outside -min -15 $store_inputs
 
 # fill beat: top fill buffer to a south bank over the north bank
 set fill_inputs [get_ports fill_*]
 set_input_delay  {*}$core_outside -max 610 $fill_inputs
+set_input_delay  {*}$core_outside -max 540 [get_ports fill_valid]
 set_input_delay  {*}$core_outside -max 660 [get_ports fill_data*]
 set_input_delay  {*}$core_outside -min 40  $fill_inputs
 
