@@ -32,20 +32,20 @@ moire_l1d,setup_slack_ns,-0.109469
 moire_l1d,synth_cells,17705
 moire_l1d,timed_endpoints,33956
 moire_l1d,wire_length_um,1.42486e+06
-moire_lookup,bench_cycles,3991
+moire_lookup,bench_cycles,3993
 moire_lookup,bench_lines_per_kcycle,1000
-moire_lookup,bench_load_hit_latency,7
+moire_lookup,bench_load_hit_latency,8
 moire_lookup,bench_store_lines_per_kcycle,897
-moire_lookup,cell_area_um2,3608.55
+moire_lookup,cell_area_um2,3672.24
 moire_lookup,core_area_um2,10989.2
 moire_lookup,die_area_um2,11584.3
 moire_lookup,excepted_endpoints,72
 moire_lookup,exceptions,22
-moire_lookup,hold_slack_ns,-0.00025
+moire_lookup,hold_slack_ns,-0.028086
 moire_lookup,max_delays_ns,1
 moire_lookup,period_ns,1.111
-moire_lookup,power_mw,93.3599
-moire_lookup,setup_slack_ns,-0.035146
+moire_lookup,power_mw,93.5842
+moire_lookup,setup_slack_ns,-0.046022
 moire_lookup,synth_cells,21938
-moire_lookup,timed_endpoints,18100
-moire_lookup,wire_length_um,206191
+moire_lookup,timed_endpoints,18112
+moire_lookup,wire_length_um,211383

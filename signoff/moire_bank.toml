@@ -58,54 +58,97 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 # Port budgets
 # -----------------------------------------------------------------------------
 
-# The budgets split each path between the partition and the top, as derived in
-# the plan's section on port budgets.
+# The budgets split each path between the partition and the top. They are
+# read from flat timing of the routed levels, as the plan's section on port
+# budgets gives them.
 [[timing.port]]
-name      = ["lk_*"]
+name      = ["lk_set*", "lk_way*", "lk_lane_mask*", "lk_word_offset*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.360]       # 200 um of top wire after the lookup's registers
+input_ns  = [0.060, 0.640]      # lookup registers and top wire
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
-name      = ["st_*"]
+name      = ["lk_sector_mask*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.300]       # LSU stage register to a north bank over the south bank
+input_ns  = [0.060, 0.500]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
-name      = ["fill_*"]
+name      = ["lk_op*", "lk_store_slot*", "lk_fill_slot*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.250]       # fill buffer to a south bank over the north bank
+input_ns  = [0.060, 0.480]      # into the write source select
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["st_byte_mask*"]
+modes     = ["func"]
+input_ns  = [-0.015, 0.530]     # LSU stage to a north bank over the south one
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["st_slot*", "st_valid"]
+modes     = ["func"]
+input_ns  = [-0.015, 0.480]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["st_data*"]
+modes     = ["func"]
+input_ns  = [-0.015, 0.320]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["fill_data*"]
+modes     = ["func"]
+input_ns  = [0.040, 0.660]      # fill buffer to a south bank over the north one
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["fill_slot"]
+modes     = ["func"]
+input_ns  = [0.040, 0.610]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["fill_valid"]
+modes     = ["func"]
+input_ns  = [0.040, 0.540]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["wt_ready"]
 modes     = ["func"]
-input_ns  = [0.0, 0.810]       # select after noc_req_ready, then 170 um
+input_ns  = [0.120, 0.560]      # lookup registers through the NoC stage
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["wt_valid", "wt_data*", "wt_byte_mask*"]
 modes     = ["func"]
-output_ns = [0.0, 0.540]       # 170 um of top wire and the NoC stage select
+output_ns = [0.0, 0.240]        # top wire to the NoC stage's skid register
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["lane_data*"]
 modes     = ["func"]
-output_ns = [0.0, 0.700]       # 290 um of top wire, two OR levels and setup
+output_ns = [0.0, 0.720]        # 290 um of top wire, two OR levels and setup
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.400]       # synchronizer to the farthest partition pin
+input_ns  = [0.090, 0.450]      # top synchronizer
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

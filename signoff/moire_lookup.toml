@@ -102,62 +102,97 @@ reason = "status read data, held while the acknowledge is high and loaded after 
 # Port budgets
 # -----------------------------------------------------------------------------
 
-# The budgets split each path between the partition and the top, as derived in
-# the plan's section on port budgets.
+# The budgets split each path between the partition and the top. They are
+# read from flat timing of the routed levels, as the plan's section on port
+# budgets gives them; a negative minimum is an input that may change before
+# the lookup's mean clock arrival.
 [[timing.port]]
-name      = ["req_valid", "req_va*", "req_store", "req_partial", "req_sector_mask*",
-             "req_lane_mask*", "req_word_offset*", "req_warp*", "req_reg*"]
+name      = ["req_sector_mask*", "req_lane_mask*", "req_word_offset*", "req_warp*", "req_reg*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.560]       # the LSU pins' 500 ps plus 60 um of top wire
+input_ns  = [-0.045, 0.720]    # LSU stage register
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["req_valid", "req_va*", "req_store"]
+modes     = ["func"]
+input_ns  = [-0.045, 0.610]    # LSU stage register
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["req_partial"]
+modes     = ["func"]
+input_ns  = [-0.045, 0.850]    # LSU stage and its byte-mask AND
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["req_ready", "req_store_slot*", "req_sweep"]
 modes     = ["func"]
-output_ns = [0.0, 0.520]       # the top's lsu_req_ready budget plus 70 ps of top wire
+output_ns = [0.0, 0.570]       # into the LSU stage
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["lk_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.880]       # 200 um of top wire and the bank's 721 ps
+output_ns = [0.0, 0.480]       # top wire into the banks' command stage
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["fill_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.150]       # fill buffer above the lookup
+input_ns  = [0.020, 0.220]     # fill buffer above the lookup
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["miss_valid", "miss_kind", "miss_line*", "miss_sector_mask*", "miss_id*"]
 modes     = ["func"]
-output_ns = [0.0, 0.400]       # 30 um of top wire and the NoC request stage
+output_ns = [0.0, 0.510]       # NoC request stage
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["miss_ready"]
 modes     = ["func"]
-input_ns  = [0.0, 0.700]       # select after noc_req_ready, then 30 um
+input_ns  = [0.015, 0.180]     # NoC stage skid register
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
 name      = ["miss_sent*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.150]       # NoC stage register above the lookup
+input_ns  = [0.0, 0.210]       # NoC stage register above the lookup
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
-name      = ["l2tlb_*"]
+name      = ["l2tlb_rsp_ppn*", "l2tlb_rsp_perm*", "l2tlb_rsp_fault"]
 modes     = ["func"]
-input_ns  = [0.0, 0.610]       # 555 ps outside the top plus 55 ps of north strip
+input_ns  = [-0.060, 0.770]    # l2tlb_ pins and the north strip
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["l2tlb_rsp_id*"]
+modes     = ["func"]
+input_ns  = [-0.060, 0.660]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["l2tlb_req_ready", "l2tlb_rsp_valid"]
+modes     = ["func"]
+input_ns  = [-0.060, 0.625]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["l2tlb_req_valid", "l2tlb_req_vpn*", "l2tlb_req_id*", "l2tlb_rsp_ready"]
+modes     = ["func"]
 output_ns = [0.0, 0.610]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
@@ -171,9 +206,23 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
-name      = ["rst_n", "ring_rst_n"]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [0.060, 0.230]     # top synchronizer
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["ring_rst_n"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.400]       # synchronizer to the farthest partition pin
+input_ns  = [0.0, 0.400]       # ring synchronizer to the farthest partition pin
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]       # top synchronizer
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
