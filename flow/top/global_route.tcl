@@ -14,6 +14,9 @@
 # at twice its derated capacity. The strips and channels, where nothing
 # halves it, are brought back to their true capacity by blockages over half
 # of each gcell's M7 tracks, which stand only while the global router runs.
+# The channels keep the doubled count: with them at their true capacity too,
+# 180 gcells over the lookup, which no horizontal layer crosses, stayed one
+# wire over on M2 and M6 after 20 rounds (top run 22, first attempt).
 # Counted at twice their tracks, the strips took 947 M8 jogs in detailed
 # routing, 80% of them where the lane buses cross the middle of the south
 # strip (top run 21). The router's region adjustment cannot serve: on a
@@ -41,8 +44,10 @@ proc in_partition {x y} {
 }
 
 # The die is cut at every partition edge into bands, and each run of pieces
-# outside the partitions within a band is one strip region. Slivers under
-# 2 um, where two partition edges nearly meet, are left out.
+# outside the partitions within a band is one region. The north and south
+# strips are the regions at least 12 um across both ways; the channels, at
+# most 10 um wide, and the slivers where two partition edges nearly meet
+# are left out.
 proc strip_regions {} {
   set die    [$::block getDieArea]
   set x_cuts [list [$die xMin] [$die xMax]]
@@ -53,7 +58,7 @@ proc strip_regions {} {
   }
   set x_cuts   [lsort -integer -unique $x_cuts]
   set y_cuts   [lsort -integer -unique $y_cuts]
-  set smallest [ord::microns_to_dbu 2.0]
+  set smallest [ord::microns_to_dbu 12.0]
   set regions  {}
   foreach y0 [lrange $y_cuts 0 end-1] y1 [lrange $y_cuts 1 end] {
     if {$y1 - $y0 < $smallest} {
