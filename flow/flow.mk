@@ -150,6 +150,16 @@ SETUP_FLOOR_moire_bank := -200.0
 # incrementally (bank routing record, run 10).
 REPAIR_ROUTE_moire_bank := full
 
+# Each partition's final stage reads the ECO's database, which repairs the
+# slew, hold and setup misses left on the routed one.
+ECO_moire_lookup := 1
+ECO_moire_bank   := 1
+final_input = $(BUILD)/$(1)/$(if $(ECO_$(1)),7_eco.odb,7_route.odb)
+
+eco_session = $(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/routed/8_final.odb \
+              SPEF=$(BUILD)/$(1)/routed/8_final.spef SDC=constraints/$(1).flow.sdc \
+              $(call openroad_layout,$(1)) flow/scripts/eco.tcl
+
 define layout_rules
 
 .PHONY: cts-$(2) route-$(2) eco-$(2) final-$(2) gds-$(2) views-$(2) cts-views-$(2)
@@ -173,11 +183,11 @@ route-$(2): cts-$(2)
 	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_groute.odb SDC=constraints/$(1).flow.sdc \
 	  $(if $(SETUP_FLOOR_$(1)),SETUP_FLOOR=$(SETUP_FLOOR_$(1))) $(call openroad_route,$(1)) flow/scripts/route.tcl)
 
-final-$(2): route-$(2)
+final-$(2): $(if $(ECO_$(1)),eco-$(2),route-$(2))
 	$$(call stage,$(1),final, \
-	  $(BUILD)/$(1)/7_route.odb flow/scripts/corners.tcl flow/scripts/final.tcl constraints/$(1).func.sdc, \
+	  $(call final_input,$(1)) flow/scripts/corners.tcl flow/scripts/final.tcl constraints/$(1).func.sdc, \
 	  $(BUILD)/$(1)/8_final.odb $(BUILD)/$(1)/8_final.def $(BUILD)/$(1)/8_final.v $(BUILD)/$(1)/8_final.spef, \
-	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_route.odb SDC=constraints/$(1).func.sdc \
+	  $$(call stage_env,$(1)) INPUT_DB=$(call final_input,$(1)) SDC=constraints/$(1).func.sdc \
 	  $(call openroad_layout,$(1)) flow/scripts/final.tcl)
 
 gds-$(2): final-$(2)
@@ -186,17 +196,25 @@ gds-$(2): final-$(2)
 	  $(BUILD)/$(1)/8_final.gds $(BUILD)/$(1)/8_final.png, \
 	  $$(call stage_env,$(1)) $(PYTHON_EXE) flow/scripts/gds.py)
 
-# Timing and slew repair on the routed database, with the final stage's
-# extracted parasitics. It stays apart from the chain to the final stage
-# until its result beats the routed database (bank routing record,
-# section 10).
-eco-$(2): final-$(2)
+# Timing and slew repair on the routed database. The final stage's script
+# first writes the routed database and its extracted parasitics to a folder
+# of their own, and the ECO starts from both. Its detailed router can stop
+# at a pin of a net that the ECO left alone, and a new session then routes
+# that net again (eco.tcl), up to three sessions in all.
+eco-$(2): route-$(2)
+	$$(call stage,$(1),routed_final, \
+	  $(BUILD)/$(1)/7_route.odb flow/scripts/corners.tcl flow/scripts/final.tcl constraints/$(1).func.sdc, \
+	  $(BUILD)/$(1)/routed/8_final.odb $(BUILD)/$(1)/routed/8_final.spef, \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)/routed PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACROS="$$(call config_value,$(1),MACROS)" \
+	  INPUT_DB=$(BUILD)/$(1)/7_route.odb SDC=constraints/$(1).func.sdc \
+	  $(call openroad_layout,$(1)) flow/scripts/final.tcl)
 	$$(call stage,$(1),eco, \
-	  $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/8_final.spef flow/scripts/corners.tcl flow/scripts/eco.tcl \
-	  constraints/$(1).*.sdc, \
+	  $(BUILD)/$(1)/routed/8_final.odb $(BUILD)/$(1)/routed/8_final.spef flow/scripts/corners.tcl \
+	  flow/scripts/eco.tcl constraints/$(1).*.sdc, \
 	  $(BUILD)/$(1)/7_eco.odb, \
-	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_route.odb SDC=constraints/$(1).flow.sdc \
-	  $(call openroad_layout,$(1)) flow/scripts/eco.tcl)
+	  rm -f $(BUILD)/$(1)/reports/7_eco_access.txt && \
+	  { $$(call eco_session,$(1)) || $$(call eco_session,$(1)) || $$(call eco_session,$(1)); })
 
 # Views of the routed level for the top, one corner a session, from its
 # extracted parasitics and an SDC without the input driver and the output

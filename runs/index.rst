@@ -39,6 +39,10 @@ moire_bank     9    groute       -241.3     -83,454    +2.1      0              
 moire_bank     9    final        -202.1     -62,238    -7.5      0                0      260.55 x 108.27
 moire_bank     10   groute       -88.8      -3,926     +2.8      0                n/a    260.55 x 108.27
 moire_bank     10   final        -91.6      -5,682     -12.8     0                0      260.55 x 108.27
+moire_bank     11a  groute       -164.9     -13,447    -66.7     0                n/a    260.55 x 108.27
+moire_bank     11   cts          +0.1       0          +5.8      n/a              n/a    260.55 x 108.27
+moire_bank     11   groute       -136.2     -8,976     -48.6     0                n/a    260.55 x 108.27
+moire_bank     11   final        -115.3     -5,974     -54.5     0                0      260.55 x 108.27
 moire_lookup   1    placed       -87.7      -2,523     +22.3     0.10             n/a    see record
 moire_lookup   2    placed       -161.1     -347       +12.4     0.10             n/a    see record
 moire_lookup   3    placed       -159.6     -258       +12.3     0.10             n/a    see record
@@ -51,6 +55,9 @@ moire_lookup   8    final        -53.1      -1,296     +2.3      0              
 moire_lookup   9    placed       -4.6       -24        +12.1     0.10             n/a    51.03 x 226.53
 moire_lookup   9    groute       -14.9      -25        +6.6      0                n/a    51.03 x 226.53
 moire_lookup   9    final        -35.1      -883       -0.2      0                0      51.03 x 226.53
+moire_lookup   10   cts          -38.9      -751       -42.8     n/a              n/a    51.03 x 226.53
+moire_lookup   10   groute       -24.8      -179       -32.6     0                n/a    51.03 x 226.53
+moire_lookup   10   final        -44.5      -955       -28.0     0                1      51.03 x 226.53
 moire_l1d      1    placed       n/a        n/a        n/a       20,000           n/a    594.54 x 297.27
 moire_l1d      2    placed       -710.5     -11,613    +12.3     20,000           n/a    591.84 x 295.92
 moire_l1d      3    placed       -476.3     -5,788     +12.2     20,000           n/a    591.84 x 295.92

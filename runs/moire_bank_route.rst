@@ -492,7 +492,71 @@ was not taken into the chain. Nearly all of the 102 ps lost between the
 guides and extraction on the ``held_way`` path lies on one long net with a
 weak driver (an OA211x2) whose slew was near its limit at global route.
 
-12. Not Checked
+12. Run 11: Command Stage, Derived Budgets, Spares and Leaves
+=============================================================
+
+Run 11 is the first bank with the command stage of design review I5: every
+``lk_`` input is registered at the bank's boundary, the store or fill slot is
+read into a write source register at the same edge, and the macros are
+clocked one edge later from bank registers. The same run takes the port
+budgets derived from flat timing (plan, section 10.2), spares sized for
+2.5% of the placed cells and moved onto working leaves after the tree, tree
+leaves of at most 30 um, and repair at global route with 20% slew and load
+margins after the SDC is read again. It ran on six threads, the detailed
+route on twelve.
+
+The first attempt (11a) set each port group at its latest bit. Its global
+route ended at -164.9 ps, below the floor, on ports whose own derived
+budget lay up to 80 ps lower::
+
+    -164.9     7  fill_valid -> u_fill_buffer.gen_slot[].gen_group[].u_icg.u_icg/ENA
+    -147.3   112  lk_fill_slot -> source_data[]/D
+     -68.9    12  st_slot[] -> u_store_buffer.gen_slot[].gen_group[].u_icg.u_icg/ENA
+     -42.8    10  lk_store_slot[] -> source_data[]/D
+     -35.9     3  read_way[]/QN -> gen_way[].gen_half[].u_sram.u_macro/wd_in[]
+
+These ports now have budgets of their own (``lk_`` slots and op 480 ps,
+``st_slot`` and ``st_valid`` 480 ps, ``fill_valid`` 540 ps). With them the
+tree stage met setup and hold at both corners (+0.1 ps at SS, +5.8 ps hold
+at FF), where run 10's tree had -13.6 ps. Global route then lost it::
+
+    groute    SS setup wns    -88.5 tns    -5849.0 hold wns   -173.4
+    repaired  SS setup wns    -74.2 tns    -4739.2 hold wns     10.4
+    repaired2 SS setup wns   -136.2 tns    -8975.5 hold wns    -42.5
+    final     SS setup wns   -115.3 tns    -5974.0 hold wns    -50.1
+    final     FF setup wns     70.5 tns        0.0 hold wns    -54.5
+
+The first repair round found 1,184 hold misses but inserted only 131 hold
+buffers within its 50 ps setup margin (RSZ-0064), and the hold-only second
+round with an incremental route cost 62 ps of setup, where on run 10 it
+cost none. The worst setup paths are now inside the bank: ``lk_store_slot``
+and ``lk_fill_slot`` into the write source register, whose 292 bits lie
+along the whole bank, and ``fill_data`` into the fill buffer (-81.0 ps).
+The worst hold paths run from the command registers to the lane registers
+behind their clock gate, with 97 ps between their clock arrivals at FF.
+The detailed route ended without markers, and the final area is 62% of the
+die.
+
+=======================  ==========  ==========  ==========
+Figure                   Run 10      Run 11      Unit
+=======================  ==========  ==========  ==========
+Setup, tree (SS)         -13.6       +0.1        ps
+Setup at global route    -88.8       -136.2      ps
+Setup, final (SS)        -91.6       -115.3      ps
+Setup TNS, final (SS)    -5,682      -5,974      ps
+Hold, final (FF)         -12.8       -54.5       ps
+Hold TNS, final (FF)     -155.5      -5,980      ps
+Spare share, final       1.87%       2.38%
+Spare flops on leaves    19 of 110   142 of 142
+=======================  ==========  ==========  ==========
+
+The farthest logic cell from a spare group is 30.1 um (an input buffer at
+the pin edge, placed after the groups), against the 25 um limit, so the
+spare report fails on reach. The cross-chip paths of the top no longer end
+in the bank's macros. What limits the bank now is the write source select
+across its width and the hold repair that global route cannot finish.
+
+13. Not Checked
 ===============
 
 The timing misses were not repaired after routing. A second round of repair at

@@ -187,19 +187,110 @@ spare-report        fail    spares 1.83% of the cell area against 2%, 70 of 90 s
 hook-check          pass    all four B0 hooks
 ==================  ======  ====================================================================
 
-7. ECO Attempt
-==============
+7. ECO Stage
+============
 
-An ECO stage on the routed database (``flow/scripts/eco.tcl``, ``make
-eco-lookup``) extracts the routed parasitics, removes the fillers, repairs
-slew, setup and hold within an incremental global route, takes the wires off
-every net of a new, moved or resized cell, and routes in detail again. On run
-9 it inserted two buffers, resized 22 cells and rerouted 110 nets, but its
-detailed route reached 598,258 markers at 60% of its first pass, against
-3,180 at the same point of the full route, and was stopped. It stays out of
-the chain to the final stage until that is understood.
+An earlier ECO stage on the routed database inserted two buffers, resized
+22 cells and rerouted 110 nets, but its detailed route reached 598,258
+markers at 60% of its first pass (3,180 for the full route) and was
+stopped. That version extracted parasitics inside the ECO session, and the
+extraction rewrites every net's wires (1,277,359 wire entries fell to
+239,416); on the unchanged routed database its first pass alone reached
+379,662 markers at 30%. The version after it read the final stage's SPEF
+but cleared the guides of routed nets, and its detailed router stopped
+with DRT-1231 at the scan enable of ``s1_request[65]``, a pin that the ECO
+had not touched, on the untouched database too.
 
-8. Not Checked
+The stage now follows the round of the ECO section of ``signoff help
+closing``. The final stage's script first writes the routed database and
+its extracted SPEF to a folder of their own (``routed/``), and the ECO
+starts from both: fillers out, ``global_route -start_incremental``, slew
+and hold repair and setup repair by sizing only, legalization of new and
+resized cells with every other cell locked, the wires of each net whose
+pins changed or moved destroyed, ``global_route -end_incremental``, fill,
+and detailed route. A cell swapped only between L, R and SL keeps its
+wires. When the router stops at a pin without access, the pin is written
+down and a new session destroys that net's wires as well and routes again
+(up to three sessions). Setup is repaired by sizing only, because buffering
+and pin swaps rerouted long nets that came back slower than estimated (the
+157 um ``l2tlb_req_ready`` net gained 6 fF and cost 26 ps). During the
+repair the resizer is kept on placement parasitics for the changed nets
+(``design_is_routed`` held false), since with every net routed it switches
+to routed parasitics and stops with RSZ-0074 on loaded routes that miss a
+pin. The final stage of each partition reads the ECO's database.
+
+On run 9 the stage ended with no marker, and a sign-off run of timing,
+routing and antennas on its database read:
+
+=======================  ====================  ====================
+Figure                   Run 9, routed         After the ECO
+=======================  ====================  ====================
+Setup (SS), endpoints    -35.1 ps, 62          -32.9 ps, 30
+Output setup (SS)        -20.2 ps, 13          -18.0 ps, 5
+Hold (FF)                -0.25 ps              +5.5 ps
+Slew pins (SS)           5                     0
+Router markers           0                     0
+=======================  ====================  ====================
+
+On run 10 it took about 15 minutes on six threads, removed the M3 short
+and left no marker::
+
+    routed    SS setup wns    -44.4 tns     -948.1 hold wns      6.7
+    routed    FF setup wns    115.7 tns        0.0 hold wns    -29.5
+    repaired  SS setup wns    -40.1 tns     -636.3 hold wns      6.7
+    final     SS setup wns    -46.1 tns     -825.2 hold wns      5.8
+    final     FF setup wns    119.0 tns        0.0 hold wns    -28.0
+
+The FF hold misses are untouched, because each lies on an input whose
+setup room is as small (section 8).
+
+8. Run 10: Payload Grid, Derived Budgets, Spares
+================================================
+
+Run 10 keeps run 9's netlist and floorplan. Its grid gives each replay payload
+macro an M5 strap of each net every 1.08 um (plan, section 9.2), its port
+budgets are derived from flat timing (plan, section 10.2), and the spare
+``ring_clk`` flops stand only in the groups near the ring node's registers.
+It ran on four threads.
+
+The first attempt set the L2 TLB inputs at their latest bit (770 ps) and
+missed by 109.6 ps at the tree stage on ``l2tlb_req_ready``, whose own
+arrival is 617 ps. With budgets by port the run went through::
+
+    cts       SS setup wns    -38.9 tns     -751.1 hold wns    -25.1
+    repaired2 SS setup wns    -24.8 tns     -178.9 hold wns      1.8
+    repaired2 FF setup wns    127.8 tns        0.0 hold wns    -32.6
+    final     SS setup wns    -44.5 tns     -955.1 hold wns      5.7
+    final     FF setup wns    113.1 tns        0.0 hold wns    -28.0
+
+The whole sign-off run (``signoff run signoff/moire_lookup.toml --record``)
+closed the grid, clock and slew items of run 9:
+
+=====================  ====================  ====================
+Figure                 Run 9                 Run 10
+=====================  ====================  ====================
+Static drop VDD, VSS   2.82%, 2.92%          1.07%, 1.06%
+Clock slew (TT)        164.8 ps              46.5 ps
+Slew pins (SS)         5                     0
+Setup (SS)             -35.1 ps              -46.0 ps
+Hold (FF)              -0.25 ps              -28.1 ps
+Spare share, final     1.83%                 2.31%
+Spare flops on leaves  70 of 90              96 of 96
+Route markers          0                     1 (M3 short to VDD)
+=====================  ====================  ====================
+
+It fails on slack, routing and LVS. The setup miss is ``l2tlb_req_ready``
+into the enable of the VPN register within its 625 ps budget. The hold
+misses are ``req_partial`` and the L2 TLB response, whose minimum budgets
+are now negative (-45 and -60 ps) while their maximum budgets leave little
+setup room (``req_partial`` arrives as late as 850 ps), so the repair kept
+within its setup margin. The detailed route left one short between VDD and
+net ``_09653_`` on M3 at (12.329, 6.210) um, which routing and LVS both
+report. The first whole run also failed ``sdc``, because the sign-off
+configuration still held the old budgets; with the derived ones in it an
+``--only sdc`` run passed.
+
+9. Not Checked
 ==============
 
 The timing misses were not repaired after routing, because the ECO stage did
