@@ -150,10 +150,13 @@ SETUP_FLOOR_moire_bank := -200.0
 # incrementally (bank routing record, run 10).
 REPAIR_ROUTE_moire_bank := full
 
-# Each partition's final stage reads the ECO's database, which repairs the
-# slew, hold and setup misses left on the routed one.
+# The lookup's final stage reads the ECO's database, which repairs the
+# slew, hold and setup misses left on the routed one. On bank run 11 the
+# ECO's 882 hold buffers and 28 slew buffers fixed hold, but the rerouted
+# nets took detours that its estimate did not see (a 74 fF net behind an
+# OA21, 645 ps), and setup went from -115.3 to -394.8 ps, so the bank's
+# final stage keeps the routed database (bank routing record, run 11).
 ECO_moire_lookup := 1
-ECO_moire_bank   := 1
 final_input = $(BUILD)/$(1)/$(if $(ECO_$(1)),7_eco.odb,7_route.odb)
 
 eco_session = $(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/routed/8_final.odb \

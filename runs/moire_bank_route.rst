@@ -550,9 +550,37 @@ Spare share, final       1.87%       2.38%
 Spare flops on leaves    19 of 110   142 of 142
 =======================  ==========  ==========  ==========
 
-The farthest logic cell from a spare group is 30.1 um (an input buffer at
-the pin edge, placed after the groups), against the 25 um limit, so the
-spare report fails on reach. The cross-chip paths of the top no longer end
+The ECO stage of the lookup (lookup routing record, section 7) was run on
+this database too. Its repair found 47 slew misses, 152 setup and 290 hold
+endpoints, inserted 28 slew and 882 hold buffers, and estimated +3.0 ps of
+setup and +5.0 ps of hold at FF. The detailed route ended without markers,
+but the rerouted nets came back far longer than estimated, and the final
+stage read -394.8 ps of setup (TNS -11,089 ps) and -9.8 ps of setup at FF,
+with hold met::
+
+    _39074_/Y (OA21x2_ASAP7_75t_SL)    73.8 fF   366.4 ps slew
+    wire15149/Y (BUFx16f_ASAP7_75t_R)             644.9 ps
+
+Three of the hold buffers also sat on the setup-critical ``read_way`` path
+(127 ps). The bank's final stage therefore keeps the routed database, and
+its whole sign-off run is of that database:
+
+====================  ==============================================
+Group                 Run 11
+====================  ==============================================
+slack                 setup -114.5 ps (158 endpoints), hold -54.5 ps
+clocks                clock slew 489.3 ps, port skew 183.1 ps
+electrical            154 slew pins at SS, worst 633.6 ps
+ir                    VDD passes, VSS 1.62% against 1.5%
+every other group     passes (lvs, drc, equiv, mutants and the rest)
+====================  ==============================================
+
+The clock slew is at spare flops that the tree stage moved onto the
+nearest working leaf, which spans 100 um by 95 um, and the port skew at
+the write-through entries is worse than run 10's (72.6 ps). Both come from
+the tree of this run and are open. The farthest logic cell from a spare
+group is 30.1 um (an input buffer at the pin edge, placed after the
+groups), against the 25 um limit, so the spare report fails on reach. The cross-chip paths of the top no longer end
 in the bank's macros. What limits the bank now is the write source select
 across its width and the hold repair that global route cannot finish.
 
