@@ -287,7 +287,65 @@ bank 0's macro write data, 3,497 endpoints) and -43.1 ps of hold at FF in
 both modes (the lookup's ``lk_warp`` into a response tag delay register),
 against -109.5 ps and -10.0 ps on the views.
 
-8. Not Checked
+8. Views Against Flat Timing
+============================
+
+On the databases of run 21 (bank run 10, lookup run 9) the top's run on the
+partitions' views read -109.5 ps of setup and -10.0 ps of hold at FF, and
+the project's flat timing -149.5 ps and -43.1 ps. Both sessions were built
+again and the worst flat path (``u_lookup`` ``lk_store_slot[1]`` into
+``u_bank0``'s macro ``wd_in[61]``) was split into the same pieces:
+
+=====================================================  ======  ======  ======
+Piece of the setup path at SS (ps)                     Flat    Views   Gap
+=====================================================  ======  ======  ======
+Last top clock buffer and net into the lookup          67.7    87.5    -19.8
+Lookup clock tree to the register (late)               230.9   224.9   +6.0
+Clock-to-output and lookup data path                   157.7   160.3   -2.6
+The views SDC's 10 fF load kept in the delay arc       0       22.9    -22.9
+Top wire and repeaters                                 225.1   223.1   +2.0
+Bank data path to ``wd_in``                            653.9   566.3   +87.6
+Bank clock tree to the macro (early)                   406.5   419.6   +13.2
+Slack                                                  -149.5  -84.9   +64.6
+=====================================================  ======  ======  ======
+
+The view's worst path was another one (-109.5 ps views, -135.5 ps flat).
+Four causes in the views make up the gap. The model writer sets the SDC's
+derates aside, and the top derates only delay arcs, never the check arcs
+(52 ps here). A check arc is one value taken at an ideal input edge, while
+the top wire delivered a 439 ps edge to the bank's pin (56 ps). The views
+SDC's ``set_load 10`` stays in every clock-to-output arc even though the
+model writer sets it aside, and the top adds its own load (23 ps at SS,
+11 ps at FF). The FF view had the latest delays and paths (12 ps on the
+worst hold path). Flat timing had an error of its own: the stitched SPEF
+named the partition nodes of every joined net after the partition's net,
+so the timer dropped their coupling capacitors (6 fF of 22 fF on the
+lookup's clock net); 46,616 nodes are now named after the top net.
+
+The views are now written with check arcs derated by the SDC's factors
+(through SDF annotation) and indexed by the input transition at 5, 80, 320
+and 640 ps, no output load, and the FF view from the earliest delays
+(``flow/scripts/view_arcs.tcl``). On run 21's databases:
+
+===============================  ==========  ===========  ==========  ==============
+Check                            Views then  Views now    Flat then   Flat, coupling
+===============================  ==========  ===========  ==========  ==============
+Setup at SS, worst               -109.5      -171.0       -149.5      -175.0
+Hold at FF, worst                -10.0       -43.4        -43.1       -40.1
+===============================  ==========  ===========  ==========  ==============
+
+Through each partition's pins the views then agree with flat timing within
+3 to 6 ps at SS inputs and 4 ps at FF. At SS outputs they read 9 to 17 ps
+better, which is the ideal clock edge at the model's clock pin (about 8 ps
+of the bank's tree) and a scan output not traced. Paths from top ports
+still differ by up to 13 ps, because the port budgets of the two sessions
+take different reference registers. The SS view keeps the latest delays,
+so hold at SS on a partition's outputs reads a little better on the views.
+When annotating the derated lookup model, the timer found no arc for some
+IOPATH lines of the FF SIMPLE cells (STA-0191, over a thousand), which keep
+their underated delay.
+
+9. Not Checked
 ==============
 
 Run 18's M5 marker was not repaired, and that layout was not signed off
