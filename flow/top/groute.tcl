@@ -70,41 +70,59 @@ if {[llength $input_holds]} {
 }
 
 # -----------------------------------------------------------------------------
-# Clock nets across the lookup
+# Nets across the lookup
 # -----------------------------------------------------------------------------
 
 # No horizontal layer crosses the lookup, and the router would rather
 # overflow there than detour through a strip (top run 18: the root nets of
-# the ring_clk tree, whose root lay in a side channel). The driver of a clock
-# net with loads in both side channels is moved into the nearer strip, over
-# the lookup's middle, where the net can cross.
+# the ring_clk tree, whose root lay in a side channel; top run 22: two scan
+# nets into bank 1, driven by repeaters beside bank 0, 180 gcells one wire
+# over). The driver of a clock net, or the buffer that drives any net, that
+# sits beside the lookup with loads on its far side is moved into the nearer
+# strip, over the lookup's middle, where the net can cross.
 set lookup_box  [[$block findInst u_lookup] getBBox]
 set lookup_mid  [expr {([$lookup_box xMin] + [$lookup_box xMax]) / 2}]
 set die_box     [$block getDieArea]
 set die_mid_y   [expr {([$die_box yMin] + [$die_box yMax]) / 2}]
 set south_strip [expr {[$lookup_box yMin] / 2}]
 set north_strip [expr {([$lookup_box yMax] + [$die_box yMax]) / 2}]
+
+proc lookup_side {inst} {
+  set box [$inst getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y <= [$::lookup_box yMin] || $y >= [$::lookup_box yMax]} {
+    return ""
+  }
+  if {$x < [$::lookup_box xMin]} {
+    return west
+  }
+  if {$x > [$::lookup_box xMax]} {
+    return east
+  }
+  return ""
+}
+
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
+  if {[$net isSpecial]} {
     continue
   }
-  set west 0
-  set east 0
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$y > [$lookup_box yMin] && $y < [$lookup_box yMax]} {
-      incr west [expr {$x < [$lookup_box xMin]}]
-      incr east [expr {$x > [$lookup_box xMax]}]
-    }
-  }
   set driver [$net getFirstOutput]
-  if {$west && $east && $driver ne "NULL"} {
-    set inst [$driver getInst]
-    set y    [expr {[lindex [$inst getLocation] 1] > $die_mid_y ? $north_strip : $south_strip}]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[$net getSigType] ne "CLOCK" && ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sides {}
+  foreach iterm [$net getITerms] {
+    dict set sides [lookup_side [$iterm getInst]] 1
+  }
+  if {[dict exists $sides west] && [dict exists $sides east]} {
+    set y [expr {[lindex [$inst getLocation] 1] > $die_mid_y ? $north_strip : $south_strip}]
     $inst setLocation $lookup_mid $y
-    puts "Clock net [$net getName] crosses the lookup: [$inst getName] moved into the strip"
+    puts "Net [$net getName] crosses the lookup: [$inst getName] moved into the strip"
   }
 }
 detailed_placement
