@@ -587,11 +587,9 @@ across its width and the hold repair that global route cannot finish.
 13. Not Checked
 ===============
 
-The timing misses were not repaired after routing. A second round of repair at
-global route needs the global route of the same session, and the saved one
-could not be loaded for it (section 3), so that round goes into the global
-routing stage next. The late tree of store buffer slot 1 after routing was not
-traced to its wires. Setup after extraction was 22 ps worse than at global
-route, not better as the routing stage assumes. The routed views were written
-but not yet read by the top, and the clock tree figures rest on one extracted
-SPEF for both corners.
+Run 11's clock tree was not traced further than section 12 states: why a
+working leaf spans 100 um with 30 um clusters, and why the write-through
+entries arrive 183 ps after the mean, are open. The ECO's rerouted nets
+were not compared with their estimates net by net beyond the worst path.
+The port budgets' output minimums were not derived (they stay at zero).
+Views and flat timing were compared on run 21's databases only.

@@ -293,8 +293,8 @@ configuration still held the old budgets; with the derived ones in it an
 9. Not Checked
 ==============
 
-The timing misses were not repaired after routing, because the ECO stage did
-not route (section 7). The ``lk_word_offset`` leaf, the spare ``ring_clk``
-leaf and the grid at the replay payload macros are open. The routed views
-were written but not yet read by a routed top. The clock tree figures rest on
-one extracted SPEF for both corners.
+The hold misses on ``req_partial`` and the L2 TLB response were not traced
+into the top, where their minimum arrival is set. The ECO's setup repair was
+sizing only, so the ``l2tlb_req_ready`` path, which is mostly wire, was left
+as it was. The views' derated model misses the derates of the FF SIMPLE
+cells' arcs that the timer could not find (STA-0191).
