@@ -869,6 +869,9 @@ bank       write-through read pointer bit 3 inverted at output    Delays the hea
 bank       clock of one write-through entry's gate inverted       The group is written half a cycle early from inputs that
                                                                   are stable through the cycle, and an entry is read only
                                                                   in cycles after the one that writes it
+bank       ``source_hold`` stuck at 0 in the hold of the write    The half flags are then reloaded in the write slot of a
+           source register's half flags                           partial store, where the lookup sends no command and no
+                                                                  flag is read, so the mutant is equivalent at the ports
 top        ring ``ack_core`` hold term stuck                      Differs only for a 1-cycle core reset 27 or 28 cycles
                                                                   after the ring samples, where the answer is the no-error,
                                                                   zero-data outcome that Interface section 8.4 allows

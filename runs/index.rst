@@ -88,6 +88,9 @@ moire_l1d      20   final        -239.9     -33,965    -21.2     0              
 moire_l1d      21   cts          -41.0      -1,066     -80.8     n/a              n/a    591.84 x 295.92
 moire_l1d      21   groute       -104.4     -8,460     -7.8      0                n/a    591.84 x 295.92
 moire_l1d      21   final        -109.5     -6,495     -10.0     0                0      591.84 x 295.92
+moire_l1d      22   cts          -83.6      -1,744     -10.8     n/a              n/a    591.84 x 295.92
+moire_l1d      22   groute       -77.1      -2,542     -1.9      0                n/a    591.84 x 295.92
+moire_l1d      22   final        -150.5     -7,819     -50.4     0                0      591.84 x 295.92
 =============  ===  ===========  =========  =========  ========  ===============  =====  ===================
 
 n/r: not reported in that run. n/a: not applicable at that stage.

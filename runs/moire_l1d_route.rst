@@ -345,12 +345,68 @@ When annotating the derated lookup model, the timer found no arc for some
 IOPATH lines of the FF SIMPLE cells (STA-0191, over a thousand), which keep
 their underated delay.
 
-9. Not Checked
-==============
+9. Run 22: Command-Stage Banks, New Views, Strip Capacity and Grid
+==================================================================
 
-Run 18's M5 marker was not repaired, and that layout was not signed off
-again. Run 21 has no repair after routing: the top's ECO stage was not run
-on it, and the slew of the copied clock gates' scan enables, the hold at SS
-on the LSU inputs and the M8 jogs were not traced further than section 7
-states. The final stage's reports rest on one extracted SPEF for both
-corners.
+Run 22 is built on bank run 11 and lookup run 10 (after its ECO) with the
+views of section 8, the top's M7 straps at 5.44 um (plan, section 9.2),
+spare ``ring_clk`` flops only near the ring head, and M7 counted at its
+true capacity in the north and south strips. It ran on six threads, the
+detailed route on twelve.
+
+Two global routes stopped before it passed. With the strip blockages in
+the channels as well, 180 gcells over the lookup stayed one wire over on
+M2 and M6 after 20 rounds; with them in the strips only, the same 180
+gcells did. They were two scan nets into bank 1, each driven by a repeater
+beside bank 0::
+
+    net8344  wire8346 (245.4, 160.4) -> u_bank1/scan_in[1]
+    net8347  wire8349 (244.9, 160.1) -> u_bank1/scan_in[0]
+
+The global-route stage now moves any buffer beside the lookup that drives
+a net across it into the nearer strip, as it did for clock drivers (three
+moved: these two and a ``ring_clk`` leaf buffer), and the route cleared::
+
+    cts       SS setup wns    -83.6 tns    -1744.4 hold wns     11.3
+    repaired  SS setup wns    -77.1 tns    -2542.3 hold wns      1.9
+    groute    SS setup wns   -144.9 tns   -10743.0 hold wns     21.4   (routing stage)
+    final     SS setup wns   -150.5 tns    -7818.5 hold wns     15.7
+    final     FF setup wns     66.2 tns        0.0 hold wns    -50.4
+
+The detailed route ended without markers. 152 nets keep short jogs on M8,
+273.9 um in all (run 21: 351 nets, 534.5 um), 301 of the 410 pieces on two
+nets. The worst setup path is the lookup's ``lk_op`` into bank 0's command
+stage: the lookup's clock-to-output arc is 461 ps, because the top's tree
+reaches the lookup's clock pin at 737.5 ps and bank 0's at 323.3 ps. The
+next are ``noc_req_ready`` into the clock-gate enables of the NoC request
+stage's output registers (-104.6 ps), whose gates sit 190 ps before the
+reference register in the tree. Hold at FF is the lookup's ``lk_warp`` into
+the response tag register (-50.4 ps).
+
+=========================  ====================  ====================
+Figure                     Run 21                Run 22
+=========================  ====================  ====================
+Setup (SS), sign-off       -109.5 ps             -150.5 ps
+Setup (SS), flat timing    -149.5 ps             -154.8 ps
+Hold (FF), sign-off        -10.0 ps              -50.4 ps
+Hold (FF), flat timing     -43.1 ps              -54.2 ps
+Static drop                2.35% VDD             passes
+Spare ``ring_clk`` slew    75.7 ps               passes
+Port skew                  passes                69.5 ps at SS
+Slew pins (SS)             295, worst 1,271 ps   308, worst 752 ps
+M8 wire                    351 nets, 534.5 um    152 nets, 273.9 um
+=========================  ====================  ====================
+
+The views and flat timing now agree within 5 ps, so the top is repaired
+against what flat timing sees, and the figures are the real ones. The
+slew misses are still the copied clock gates' scan enables, routed on M2
+and M3 in the crowded strips (437 um on a net whose pins span 150 um in
+run 21), where the estimates of the repair see a short net.
+
+10. Not Checked
+===============
+
+The top's ECO stage was not run on run 22. Why the top's tree reaches the
+lookup's clock pin 414 ps after bank 0's was not traced, nor the two nets
+that carry most of the M8 jogs. The output minimum budgets of the
+partitions stay at zero and were not derived.

@@ -146,15 +146,16 @@ foreach instance $partitions {
 # The lookup's miss_valid and miss_kind reach the NoC request stage, which
 # returns wt_ready to the banks in the same cycle; miss_ready comes from the
 # stage's skid register. The banks' wt_valid keeps its budget, though the top
-# no longer reads it outside simulation. Each
-# pin's arrival, counted from the mean clock arrival at the registers, must
-# lie within the budget that its partition is signed off with.
+# no longer reads it outside simulation. Each pin's arrival, counted from the
+# mean clock arrival at its own partition's registers as that partition's SDC
+# counts it, must lie within the budget that its partition is signed off
+# with.
 set budgets {
-  u_bank*/wt_valid    output 540
-  u_bank*/wt_ready    input  810
-  u_lookup/miss_valid output 400
-  u_lookup/miss_kind  output 400
-  u_lookup/miss_ready input  700
+  u_bank*/wt_valid    output 240
+  u_bank*/wt_ready    input  560
+  u_lookup/miss_valid output 510
+  u_lookup/miss_kind  output 510
+  u_lookup/miss_ready input  180
 }
 set period      1111.0
 set uncertainty 30.0
@@ -179,9 +180,24 @@ proc boundary_arrival {pin direction} {
   expr {$latest eq "" ? "" : [ps $latest]}
 }
 
+# Mean core_clk arrival at the registers of one partition instance, in ps.
+proc partition_reference {instance} {
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if {[string match "$instance/*" [get_full_name $pin]]} {
+      set total [expr {$total + [lindex [dict values $corners] 0]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no core_clk register in $instance"
+  }
+  ps [expr {$total / $count}]
+}
+
 if {$mode eq "func" && $corner eq "SS"} {
-  set reference [expr {[mean_clock_arrival core_clk] * 1.0}]
-  puts [format "  Ready loop budgets, from the mean core_clk arrival of %.1f ps:" $reference]
+  puts "  Ready loop budgets, from the mean core_clk arrival of each partition:"
   puts [format "    %-22s %-6s %8s %8s  %s" pin way "at ps" "limit" "worst path"]
   foreach {pattern direction budget} $budgets {
     set pins [get_pins -quiet $pattern]
@@ -198,7 +214,11 @@ if {$mode eq "func" && $corner eq "SS"} {
       }
       set ends [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
       set route [expr {[llength $ends] ? [path_ends [lindex $ends 0]] : "no timed path"}]
-      set at [expr {$arrival - $reference}]
+      set instance [lindex [split [sta::get_full_name $pin] /] 0]
+      if {![info exists reference($instance)]} {
+        set reference($instance) [partition_reference $instance]
+      }
+      set at [expr {$arrival - $reference($instance)}]
       puts [format "    %-22s %-6s %8.1f %8.1f  %s" [sta::get_full_name $pin] $direction $at $limit $route]
       if {$at > $limit} {
         fail [format "%s arrives at %.1f ps, budget %.1f ps" [sta::get_full_name $pin] $at $limit]

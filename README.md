@@ -11,15 +11,18 @@ copies of the hardened data-bank partition `moire_bank` (eight
 fakeram_256x128 each), the hardened lookup partition `moire_lookup` (14
 macros) and the top `moire_l1d`, 46 macros in all.
 
-The design is **not signed off**. The RTL is frozen at commit efe5767. Every
-level is synthesized at full size, placed on its designed floorplan, routed
-without router markers and streamed to GDS, and every level has had a whole
-sign-off run in both modes, with every miss listed as open. Setup is missed
-by 35 ps in the lookup (run 9), 92 ps in the bank (run 10) and 110 ps at the
-top (run 21), whose worst paths run from the lookup into the banks' macro
-write data. Hold is missed by 0.25 ps, 13 ps and 44 ps.
+The design is **not signed off**. Every level is synthesized at full size,
+placed on its designed floorplan, routed without router markers and streamed
+to GDS, and every level has had a whole sign-off run in both modes, with
+every miss listed as open. The RTL was frozen at commit efe5767, and one
+reviewed change followed: a command stage at each bank's boundary, which
+took the lookup result's cross-chip path out of the banks' macros. The
+lookup (run 10, after its ECO) fails only on slack: setup by 46 ps on one
+L2 TLB input and hold by 28 ps at FF. The bank (run 11) misses setup by
+115 ps and hold by 55 ps, and the top (run 22) setup by 150 ps and hold by
+50 ps; flat timing agrees with the top's run on the views within 5 ps.
 
-![Routed top level, run 21](runs/moire_l1d_final.png)
+![Routed top level, run 22](runs/moire_l1d_final.png)
 
 ## Targets and results
 
@@ -31,17 +34,17 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS (placed, goal within 5%) | -56 ps at placement | bank -20.7 ps, lookup -4.6 ps, top +33.8 ps (-3.1 ps on global-route wires) | bank run 7, lookup run 9, top run 13 |
-| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -35.1 ps (registers), -20.2 ps (outputs), hold -0.25 ps; bank -83.3 ps (registers), -92.1 ps (outputs), hold -13.2 ps; top -109.5 ps, hold -44.2 ps at SS and -10.0 ps at FF | lookup run 9, bank run 10, top run 21 |
+| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -45.5 ps, hold -27.8 ps; bank -114.5 ps, hold -54.5 ps; top -150.5 ps, hold -50.4 ps at FF; flat timing -154.8 ps and -54.2 ps | lookup run 10 after its ECO, bank run 11, top run 22 (commit e31dbd8) |
 | Throughput, sustained load hits | at least 990 lines per 1,000 cycles | 1000 | testbench `workload` |
 | Load-hit latency | at most 8 cycles | 8 | testbench `workload` |
 | Store rate against a stalling NoC | not given | 897 lines per 1,000 cycles | testbench `wt_stall` |
 | Outline | 2:1 | 591.84 x 295.92 um | top run 13 |
 | Channels between partitions | at most 10 um | 8.63, 8.65 and 9.43 um | `make utilization-report` |
 | Partition utilization at start | 56% | bank 56.1%, lookup 56.0% | bank run 4, lookup run 6 |
-| SLVT share | at most 25% of cells | bank 8.8%, lookup 10.7% (final); top 18.6% (placed) | bank run 10, lookup run 9, top run 13 |
-| Spare cells | at least 2% of cell area, within 25 um | bank 1.87%, lookup 1.83% (final); bank 2.3%, 17.8 um and lookup 2.1%, 13.6 um (placed) | bank runs 10 and 4, lookup runs 9 and 6 |
-| Static IR drop | 1.5% per level | lookup 2.92%; bank passes; top 2.35% (VDD) | lookup run 9, bank run 10, top run 21 |
-| DRC and LVS | no error beyond a stock block's | lookup and bank pass with no router marker; top LVS passes, DRC leaves 30 M8 spacing markers at the router's M8 jogs | lookup run 9, bank run 10, top run 21 |
+| SLVT share | at most 25% of cells | bank 18.9%, lookup 10.7% (final); top 18.6% (placed) | bank run 11, lookup run 9, top run 13 |
+| Spare cells | at least 2% of cell area, within 25 um | bank 2.38%, farthest cell 30.1 um; lookup 2.31%, 11.4 um (final) | bank run 11, lookup run 10 |
+| Static IR drop | 1.5% per level | lookup 1.07%; bank 0.65% VDD, 1.62% VSS; top passes | lookup run 10, bank run 11, top run 22 |
+| DRC and LVS | no error beyond a stock block's | lookup and bank pass with no router marker; top LVS passes, 152 nets keep short M8 jogs (273.9 um) | lookup run 10, bank run 11, top run 22 |
 
 Cell counts at the first synthesis, against the specification's estimates:
 bank 27,349 logic cells (20,000), lookup 19,809 at a replay depth of 24
@@ -74,47 +77,48 @@ Closed:
   (`runs/moire_l1d_place.rst`, section 6).
 
 Open:
-- The lookup fails `signoff` on setup (-35.1 ps), output setup (-20.2 ps),
-  hold (-0.25 ps), slew on five pins, the spare `ring_clk` leaf's clock slew
-  and a static drop of 2.92% at a replay payload macro
-  (`runs/moire_lookup_route.rst`, section 6). The ECO stage on the routed
-  database (`make eco-lookup`) does not route yet (section 7 there).
-- The bank of record is run 10. Its global-route stage now routes the
-  repaired placement again in full, where the incremental route had sent
-  the repaired, critical nets round detours (setup -373 ps at global route
-  on a rebuild of run 9). Its whole `signoff` run leaves setup (-83.3 ps,
-  `held_way` to the macros' write data), output setup (-92.1 ps, the
-  write-through read mux to `wt_data`), hold (-13.2 ps), clock slew on 62
-  write-through entry pins, port skew (72.6 ps against 55.6 ps) and 366
-  slew pins open (`runs/moire_bank_route.rst`, section 11).
-- The top of record is run 21, rebuilt on the routed views of bank run 10
-  and lookup run 9 with the clock built from its leaves up (clock tree
-  record, section 7) and the input hold strings rebuilt from delay cells
-  (routing record, section 5). It routes without markers or antenna faults.
-  Its whole `signoff` run leaves setup (-109.5 ps), hold (-44.2 ps at SS on
-  four LSU inputs into the lookup, -10.0 ps at FF), 295 slew pins (worst at
-  the scan enables of copied clock gates), two spare `ring_clk` clock pins,
-  a static drop of 2.35% and 351 nets with short jogs on M8 open
-  (`runs/moire_l1d_route.rst`, section 7). The jogs are the detailed
-  router's, which takes the layer above its range for them and ignores an
-  obstruction there.
-- The ECO stage on a routed database routes only the nets it changes: on
-  the bank of run 9 it repaired slew (243 pins to 50) and hold, but left
-  setup 14.6 ps worse (-216.7 ps) and 12 router markers, so it stays out of
-  the chain to the final stage (`runs/moire_bank_route.rst`, section 10).
-  The top's own ECO (`make eco-top`) was stopped in its first detailed
-  route on run 20 with 6,809 markers (`runs/moire_l1d_route.rst`,
-  section 6).
+- The lookup of record is run 10 after its ECO stage
+  (`runs/moire_lookup_route.rst`, sections 7 and 8). Its grid now straps
+  the replay payload macros every 1.08 um (static drop 1.07%, was 2.92%),
+  its spare `ring_clk` flops sit near the ring node (clock slew 46.5 ps,
+  was 164.8 ps), and its ECO removed the last slew misses and the one
+  router short. It fails only on slack: setup -45.5 ps on `l2tlb_req_ready`
+  into the VPN register's enable, and hold -27.8 ps at FF on `req_partial`
+  and the L2 TLB response, whose derived minimum budgets are negative while
+  their maximum budgets leave no room for delay.
+- The bank of record is run 11, the first with the command stage
+  (`runs/moire_bank_route.rst`, section 12). Its tree met timing at both
+  corners, but global route lost it: setup -114.5 ps (`lk_store_slot` and
+  `lk_fill_slot` into the write source register across the bank's width),
+  hold -54.5 ps at FF (command registers into the gated lane registers), a
+  clock slew of 489 ps at spare flops on a 100 um leaf, port skew 183 ps at
+  the write-through entries, 154 slew pins and a VSS drop of 1.62%. The ECO
+  stage fixed its hold but rerouted nets on detours and cost 280 ps of
+  setup, so the bank's final stage keeps the routed database. The spare
+  report fails on reach (30.1 um to an input buffer placed after the
+  groups).
+- The top of record is run 22, on the views of bank run 11 and lookup
+  run 10 (`runs/moire_l1d_route.rst`). Its static drop now passes (M7
+  straps at 5.44 um) and so does the clock slew of its spare `ring_clk`
+  flops. Its whole `signoff` run leaves setup -150.5 ps (the lookup's
+  `lk_op` into the banks, with the lookup's clock pin 414 ps after bank 0's),
+  hold -50.4 ps at FF, port skew 69.5 ps at the response registers, 308
+  slew pins (the copied clock gates' scan enables, 752 ps) and 152 nets with
+  short M8 jogs (273.9 um, from 534.5 um on 351 nets) open. Global route
+  counts M7 at its true capacity in the strips now.
+- The partitions' views now carry the SDC's derates in their check arcs,
+  are indexed by input transition and leave the output load out, and flat
+  timing keeps the coupling of nets joined at partition pins. The two agree
+  within 5 ps on top run 22 (-150.5 against -154.8 ps of setup, -50.4
+  against -54.2 ps of hold at FF).
 - The own checks on the final databases (`make own-checks FINAL=1`): scan
   shift, clock trees, SLVT share, utilization and the B0 hooks pass. Flat
-  timing, which reads every level's routed SPEF in full, fails on setup
-  (-149.5 ps at SS, the lookup's `lk_store_slot` into bank 0) and hold
-  (-43.1 ps at FF in both modes); the spare report fails on both partitions
-  (1.87% and 1.83% of the cell area against 2%, and spare flops off leaf
-  clock nets).
-- Six mutant survivors, each explained in the specification, section 13.1
+  timing fails on setup and hold (figures above), and the spare report
+  fails on the bank's reach.
+- Mutant survivors, each explained in the specification, section 13.1
   (equivalent at the ports, or a ring outcome that the interface leaves to a
-  register's reset).
+  register's reset), among them one in the bank's write source register's
+  hold of its half flags, which the write slot never reads.
 - The B0 ECO.
 
 ## Building
@@ -130,12 +134,13 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the project's own OpenROAD stages in
 | `make model` | the two Murphi protocol models (Debian package `rumur`) |
 | `make place-bank`, `make place-lookup`, `make place-top` | synthesis to a placed database of each level, in `build/` |
 | `make gds-bank`, `make gds-lookup`, `make views-bank`, `make views-lookup` | a partition's clock tree, routing, final database, GDS and routed views |
-| `make eco-bank`, `make eco-lookup` | timing repair on a partition's routed database (does not route yet) |
+| `make eco-bank`, `make eco-lookup` | timing, hold and slew repair on a partition's routed database; the lookup's final stage reads it |
 | `make cts-top`, `make route-top`, `make gds-top` | the top's clock tree and routing on the partitions' views after their trees (`TOP_VIEWS_DIR`), and its final stage and GDS on their routed views |
 | `make own-checks` | the project's own checks of the implementation (flat timing, clock trees, utilization, B0 hooks, scan shift, SLVT share, spare cells) |
 | `make signoff` | every level to GDS, `signoff` whole on each, and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make check-faults` | shows that each of the project's own checks fails on a bad input |
+| `make port-budgets` | partition port budgets read from flat timing of the routed levels (the source of the plan's budget table) |
 
 Every stage saves its database under `build/` and reruns only when the
 content of its inputs changes.
