@@ -696,7 +696,12 @@ wire (up to 350 ps for ``lk_lane_mask``), the bank's 65 ps to its command
 register or 275 ps to the write source register, less the 30 ps by which
 the lookup's reference arrives after the bank's. Output minimums are left
 at zero, which asks each output to change no earlier than the hold
-uncertainty after the reference.
+uncertainty after the reference. Read on top run 22, the worst bits would
+ask for negative minimums, that is outputs held past the reference: bank
+``lane_data`` -77 ps and ``wt_`` -102 ps at SS, lookup ``lk_warp`` and
+``lk_reg`` -89 ps at FF, ``miss_`` -50 ps and ``req_store_slot`` -50 ps at
+FF. These are the top's hold misses into its response and NoC registers,
+and the top holds them itself for now.
 
 ===============================
 11. Implementation Rules
