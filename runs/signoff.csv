@@ -15,23 +15,23 @@ moire_bank,setup_slack_ns,-0.114541
 moire_bank,synth_cells,31361
 moire_bank,timed_endpoints,29568
 moire_bank,wire_length_um,486613
-moire_l1d,bench_cycles,3991
+moire_l1d,bench_cycles,3993
 moire_l1d,bench_lines_per_kcycle,1000
-moire_l1d,bench_load_hit_latency,7
+moire_l1d,bench_load_hit_latency,8
 moire_l1d,bench_store_lines_per_kcycle,897
-moire_l1d,cell_area_um2,5827.83
+moire_l1d,cell_area_um2,5876.1
 moire_l1d,core_area_um2,173224
 moire_l1d,die_area_um2,175137
 moire_l1d,excepted_endpoints,304
 moire_l1d,exceptions,14
-moire_l1d,hold_slack_ns,-0.044224
+moire_l1d,hold_slack_ns,-0.050383
 moire_l1d,max_delays_ns,1
 moire_l1d,period_ns,1.111
-moire_l1d,power_mw,399.565
-moire_l1d,setup_slack_ns,-0.109469
-moire_l1d,synth_cells,17705
-moire_l1d,timed_endpoints,33956
-moire_l1d,wire_length_um,1.42486e+06
+moire_l1d,power_mw,405.485
+moire_l1d,setup_slack_ns,-0.150472
+moire_l1d,synth_cells,17804
+moire_l1d,timed_endpoints,34064
+moire_l1d,wire_length_um,1.43327e+06
 moire_lookup,bench_cycles,3993
 moire_lookup,bench_lines_per_kcycle,1000
 moire_lookup,bench_load_hit_latency,8
