@@ -251,7 +251,10 @@ Run 10 keeps run 9's netlist and floorplan. Its grid gives each replay payload
 macro an M5 strap of each net every 1.08 um (plan, section 9.2), its port
 budgets are derived from flat timing (plan, section 10.2), and the spare
 ``ring_clk`` flops stand only in the groups near the ring node's registers.
-It ran on four threads.
+It ran on four threads to its views, and its ECO on six. The stage stamps
+name the thread count, so the stamps of the four-thread stages were written
+again for the six-thread make that built the top, after their inputs were
+checked to be the run's; a rebuild at six threads may differ in detail.
 
 The first attempt set the L2 TLB inputs at their latest bit (770 ps) and
 missed by 109.6 ps at the tree stage on ``l2tlb_req_ready``, whose own
