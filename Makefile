@@ -26,6 +26,7 @@ include flow/flow.mk
 include flow/top/top.mk
 include ci.mk
 include tests/checks.mk
+include eco/b0.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off and hand-off

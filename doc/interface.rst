@@ -274,7 +274,8 @@ claims. It is low in the cycle after an edge at which any of the following
 holds:
 
 * the core domain is in reset or sweep,
-* a replay-queue entry is woken (A0, see section 8.3 for B0),
+* a replay-queue entry is woken (in B0 only with the occupancy at 18 or more,
+  section 8.3),
 * the fill buffer holds a beat,
 * the translation response register is full (section 6),
 * a store is held (section 8.2),
@@ -485,11 +486,26 @@ one core cycle during the access, and its relation to traffic in flight is
 free.
 
 REPLAY_DEPTH is the depth of the replay queue, 24 entries. In the B0
-stepping, STATUS bit 6 is a sticky replay-queue-full flag. It is set in every
-cycle in which the replay queue is full (occupancy equal to
-REPLAY_DEPTH) and cleared by a ring write with data bit 6 = 1. A write with
-bit 6 = 0 leaves it unchanged. Which wins when a set and a clear meet in one
-cycle is TBD.
+stepping, STATUS bit 6 is a sticky replay-queue-full flag, FULL_SEEN. Its
+rules are listed below.
+
+==================  ==========================================================
+Event               Effect on FULL_SEEN
+==================  ==========================================================
+Core reset          Cleared to 0. A ring reset alone leaves it as it is.
+Queue full          Set at the edge that ends any cycle in which the registered
+                    occupancy (STATUS[5:0]) equals REPLAY_DEPTH.
+Write, bit 6 = 1    Cleared at the edge that ends the access cycle.
+Write, bit 6 = 0    No effect.
+Set and clear       When the queue is full in the access cycle of a clearing
+                    write, the set wins and the flag stays 1.
+Read                Returns the flag as it was in the access cycle, before any
+                    clear of that access takes effect.
+==================  ==========================================================
+
+A ring write to STATUS during core reset or sweep is answered with the error
+bit set and does not clear the flag. In A0, bit 6 reads 0 and a write to it
+has no effect.
 
 ===============================
 8. Ordering
@@ -539,10 +555,29 @@ New requests, fill beats, translation responses, the held store and woken
 replays share one issue slot a cycle. A request in S0 is always issued at the
 next edge. Otherwise the slot goes, in this order, to nothing (the write slot
 after a partial store), a fill beat, a translation response, the held store
-when it may issue, and a woken replay. Each of these closes the LSU port one
-cycle ahead (section 4.1). In A0 a woken replay therefore issues ahead of new
-requests. In B0 a new request issues ahead of a woken replay unless the
-replay-queue occupancy is at least three quarters of REPLAY_DEPTH.
+when it may issue, and a woken replay. Each of these but the woken replay
+closes the LSU port one cycle ahead (section 4.1), and the woken replay does
+so in A0 always and in B0 only above the threshold below.
+
+In A0 a woken replay therefore issues ahead of new requests. In B0 the port
+is closed for a woken replay only when the registered occupancy (STATUS[5:0])
+is at least 18, three quarters of REPLAY_DEPTH, in the cycle before. The
+compare and the woken state are both taken in the same cycle as every other
+term of ``lsu_req_ready``. The outcomes are listed below.
+
+=======================  ====================================================
+Occupancy in cycle t     Woken replay in cycle t, request offered at t+1
+=======================  ====================================================
+17 or less (B0)          The port stays open at t+1. The request is accepted
+                         and issues, and the replay waits.
+18 or more (B0), any A0  The port is closed at t+1 and the replay issues in
+                         the slot.
+=======================  ====================================================
+
+Below the threshold, a woken load waits for as long as the LSU offers a
+request every cycle. It issues in the first slot that the LSU leaves empty,
+or once the occupancy reaches 18. Its hit latency counts from its own
+acceptance, so the 8-cycle limit does not apply to the replay.
 
 8.4 Cases
 ---------
@@ -695,7 +730,7 @@ finding that covers the case, where there is one.
        is free.
      - 
    * - STATUS bit 6 set and cleared in one cycle (B0)
-     - TBD.
+     - The set wins and the flag stays 1 (section 7.2).
      - 
 
 ===============================

@@ -809,6 +809,16 @@ Reserved status bit         A read-hold flop for STATUS[6], fed from a tie cell 
 Status write-one strobe     Decoded write strobe of STATUS, with a kept load        Clears the flag
 ==========================  ======================================================  ===============================
 
+The B0 RTL is the patch ``eco/b0.patch``, which make applies to a copy of
+the RTL (``make b0-rtl``). It changes two things:
+
+* The arbiter select into the port's ready term is ``hook_replay_wins`` ANDed
+  with ``occupancy >= 18`` (three quarters of REPLAY_DEPTH), so a woken
+  replay closes the port only with the queue at 18 entries or more.
+* A flag register ``full_seen`` in the status block is set in any cycle with
+  ``occupancy == 24`` and otherwise cleared by the write-one strobe. The
+  reserved read-hold flop loads it in place of the tie cell's 0.
+
 The sticky flag is a spare core-domain flop on an ungated leaf of
 ``core_clk``. Each change is proved equivalent to the B0 RTL patch in
 ``eco/`` and signed off again at the same limits, with the frozen check
