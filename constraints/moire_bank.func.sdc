@@ -44,13 +44,10 @@ set core_outside [at_mean_arrival core_clk]
 # and earliest arrival at the bank's own loads, from its mean clock arrival,
 # a few ps beyond the worst bit.
 
-# lookup result, into the command stage, and the slot and op that select
-# the write source across the whole bank
+# lookup result and the next write source, into the command stage
 set lookup_inputs [get_ports lk_*]
-set source_inputs [get_ports {lk_op* lk_store_slot* lk_fill_slot*}]
 set_input_delay  {*}$core_outside -max 640 $lookup_inputs
 set_input_delay  {*}$core_outside -max 500 [get_ports lk_sector_mask*]
-set_input_delay  {*}$core_outside -max 480 $source_inputs
 set_input_delay  {*}$core_outside -min 60  $lookup_inputs
 
 # store data: top LSU stage register to a north bank over the south bank

@@ -345,6 +345,29 @@ fix is part of the specification.
        cycle by cycle, and the bench (16 of 16, 56 more seeds), the probe
        build and a random bank-level probe against an in-order model
        passed. The one fault was a stale latency of 7 in the README.
+   * - I6
+     - After I5 the worst setup paths of the bank and the top still start at
+       the lookup's edge-3 registers. Bank run 11 misses by 114.5 ps from
+       ``lk_store_slot`` and ``lk_fill_slot`` through the 4:1 slot select to
+       the write source register across the bank's width, and top run 22 by
+       150.5 ps from ``lk_op`` (461 ps inside the lookup and 268 ps of top
+       wire) against the 480 ps budget of that select.
+     - High
+     - The lookup sends each slot's write source a cycle ahead from its
+       edge-2 registers (``lk_source_store_slot``, ``lk_source_fill_slot``,
+       ``lk_source_fill``), and the bank registers it at edge 3. The slot
+       read and select of edge 4 then start at bank registers, and ``lk_op``
+       feeds only the command stage. ``lk_store_slot`` is no longer a port.
+     - Every bench run, the probe build, and a lock-step run of the changed
+       and the previous top on the bench's stimulus comparing every output
+       and each bank's write source registers every cycle (12 tests, more
+       seeds, no mismatch). The change was reviewed against the
+       specification by a reader who had no part in it, with no functional
+       fault found: slot reuse after a store leaves, the held and the
+       dropped store, the partial store's write slot, fill beats of an old
+       generation, kinds that give no command, and a core reset in
+       mid-traffic. The timing is for the next routed runs of the bank, the
+       lookup and the top.
 
 ===============================
 4. Second Review Findings

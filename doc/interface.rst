@@ -759,7 +759,7 @@ LK_LOAD         1      Load hit: read the hit way, steer words to lanes (``lk_rs
 LK_STORE_FULL   2      Store hit: write fully masked sectors, push write-through
 LK_STORE_RMW    3      Partial store hit: read, merge and write next cycle, push write-through
 LK_STORE_WT     4      Store that writes no sector of the cache: push write-through only
-LK_FILL         5      Write fill slot ``lk_fill_slot`` into way ``lk_way``. ``lk_sector_mask``
+LK_FILL         5      Write the fill slot into way ``lk_way``. ``lk_sector_mask``
                        is one-hot, or 0 to drop an old-generation beat or one taken in the sweep
 LK_STORE_DROP   6      Faulting store: release its store slot (``lk_rsp`` = 1, ``lk_fault`` = 1)
 ==============  =====  ====================================================================
@@ -801,12 +801,15 @@ lk_way                   out    2      core_clk    reg edge 3      Hit way, or v
 lk_sector_mask           out    4      core_clk    reg edge 3      Sectors acted on
 lk_lane_mask             out    32     core_clk    reg edge 3      Lane mask
 lk_word_offset           out    160    core_clk    reg edge 3      Word offsets
-lk_store_slot            out    2      core_clk    reg edge 3      Store slot of a store command
 lk_fill_slot             out    1      core_clk    reg edge 3      Fill slot of LK_FILL
 lk_rsp                   out    1      core_clk    reg edge 3      The slot answers the LSU
 lk_fault                 out    1      core_clk    reg edge 3      The answer is a fault
 lk_warp                  out    6      core_clk    reg edge 3      Warp of the answer
 lk_reg                   out    8      core_clk    reg edge 3      Register of the answer
+lk_source_store_slot     out    2      core_clk    reg edge 2      Store slot of the slot at edge 2
+lk_source_fill_slot      out    1      core_clk    reg edge 2      Fill slot of the slot at edge 2
+lk_source_fill           out    1      core_clk    edge 2          The slot at edge 2 is a fill beat, decoded
+                                                                  from its registered kind
 fill_valid               in     1      core_clk    edge t+1        A beat entered fill slot ``fill_slot``
 fill_slot                in     1      core_clk    edge t+1        Fill slot
 fill_id                  in     5      core_clk    edge t+1        Identifier of the beat
@@ -890,8 +893,9 @@ lk_way                   in     2      core_clk    edge 4          Way, to the m
 lk_sector_mask           in     4      core_clk    edge 4          The bank acts when bit ``bank_index`` is set
 lk_lane_mask             in     32     core_clk    edge 4          Lane mask
 lk_word_offset           in     160    core_clk    edge 4          Word offsets
-lk_store_slot            in     2      core_clk    edge 4          Store slot
-lk_fill_slot             in     1      core_clk    edge 4          Fill slot
+lk_source_store_slot     in     2      core_clk    edge 3          Store slot of the next command
+lk_source_fill_slot      in     1      core_clk    edge 3          Fill slot of the next command
+lk_source_fill           in     1      core_clk    edge 3          The next command is LK_FILL
 st_valid                 in     1      core_clk    reg edge 0      The store stage holds a store
 st_slot                  in     2      core_clk    reg edge 0      Store slot of the store
 st_data                  in     256    core_clk    reg edge 0      Store bytes 32k to 32k+31
@@ -915,10 +919,15 @@ store's bytes into slot ``st_slot`` of its four-entry store buffer at edge 1.
 ``fill_valid`` reaches only the bank of the beat's sector, which takes
 ``fill_data`` into fill slot ``fill_slot``.
 
-The bank registers every ``lk_`` input at edge 4 in its command stage. At the
-same edge it reads slot ``lk_store_slot`` of its store buffer into its write
-source register, or for LK_FILL fill slot ``lk_fill_slot`` with every byte
-enabled. The macro write data and the write-through buffer take their data
+The lookup sends the write source of each slot a cycle ahead of its
+command, from its edge-2 registers: ``lk_source_store_slot``,
+``lk_source_fill_slot`` and ``lk_source_fill``. The bank registers them at
+edge 3 and every other ``lk_`` input at edge 4 in its command stage. At
+edge 4 it reads the registered store slot of its store buffer into its write
+source register, or, when the registered ``lk_source_fill`` is set, the
+registered fill slot with every byte enabled.
+``lk_source_fill`` is set exactly for the slots whose command is LK_FILL, and
+the two slot numbers are those of the same slot's store or fill beat. The macro write data and the write-through buffer take their data
 from that register. The bank clocks its macros at edge 5 (address ``lk_set``,
 enables of way ``lk_way``) and acts only when ``lk_sector_mask[bank_index]``
 is set, except that every store command pushes an entry. The actions are:
@@ -931,11 +940,11 @@ is set, except that every store command pushes an entry. The actions are:
 * LK_STORE_FULL writes the sector at edge 5.
 * LK_STORE_RMW writes a fully masked sector at edge 5. A partly masked sector
   is read at edge 5, merged with the store bytes and written at edge 6.
-* LK_STORE_FULL, LK_STORE_RMW and LK_STORE_WT push {data, byte mask} of slot
-  ``lk_store_slot`` into the write-through buffer at edge 5, with a mask of 0
+* LK_STORE_FULL, LK_STORE_RMW and LK_STORE_WT push {data, byte mask} of the
+  command's store slot into the write-through buffer at edge 5, with a mask of 0
   when the bank's sector has no enabled byte, and free the store slot.
 * LK_STORE_DROP frees the store slot.
-* LK_FILL writes fill slot ``lk_fill_slot`` into way ``lk_way``, both
+* LK_FILL writes the command's fill slot into way ``lk_way``, both
   macros of the sector.
 
 The bank reads a store slot or a fill slot only at edge 4. The lookup frees a

@@ -198,9 +198,10 @@ Edge  Level   Action
 1     lookup  Arbiter picks a woken replay, a fill beat, the held store or S0, and clocks the TLB and tag
               addresses into the macros. Banks write store bytes into their store buffer
 2     lookup  TLB and tag words registered
-3     lookup  VPN compare, PPN select, tag compare, sector check, hit way and park decision registered
-4     bank    Every ``lk_`` input registered in the command stage, and the command's store or fill slot
-              read into the write source register
+3     lookup  VPN compare, PPN select, tag compare, sector check, hit way and park decision registered.
+              Banks register the slot's write source (store or fill slot), sent from the edge-2 registers
+4     bank    Every other ``lk_`` input registered in the command stage, and the registered store or fill
+              slot read into the write source register
 5     bank    Data macros clocked with the set and the hit way's enables
 6     bank    Sector data registered
 7     bank    Words steered to lanes and registered at ``lane_data``
@@ -222,9 +223,12 @@ at edge 5, merges its bytes and writes at edge 6, so the slot after it is left
 empty. A full-sector store writes without reading.
 
 Every bank registers the lookup result where it enters the bank, with no
-logic ahead of these registers but the slot read and the fill select. At
-edge 4 the bank reads the command's store slot, or its fill slot with every
-byte enabled, into a write source register. The macros' write data then
+logic ahead of these registers. The lookup sends each slot's write source,
+its store slot, fill slot and whether it is a fill beat, a cycle ahead from
+its edge-2 registers, and the bank registers it at edge 3. At edge 4 the
+bank reads that store slot, or that fill slot with every byte enabled, into
+a write source register, so the 4:1 select across the bank's width starts at
+bank registers and not at the end of the top wire. The macros' write data then
 passes only the byte merge after a register. The register is held through
 the write slot of a partial store, whose merge at edge 6 needs the store
 bytes. The slots are read at edge 4, ahead of any reuse. The lookup frees a
@@ -663,7 +667,7 @@ lookup ``req_partial``               850 (839)       -45 (12)      LSU stage and
 lookup ``req_`` outputs              570 (564)       0             into the LSU stage
 lookup ``lk_`` outputs               480 (see text)  0             top wire into the banks' command stage
 bank ``lk_`` inputs                  640 (627)       60 (69)       lookup registers and top wire
-bank ``lk_op``, slots, sector mask   500 (486)       60 (79)       the same, into the write source select
+bank ``lk_sector_mask``              500 (486)       60 (79)       the same
 bank ``st_`` controls and mask       530 (518)       -15 (-10)     LSU stage to a north bank over the south one
 bank ``st_data``                     320 (312)       -15 (-10)     the same
 bank ``fill_`` controls              610 (601)       40 (174)      fill buffer to a south bank over the north one
@@ -694,7 +698,12 @@ run 10, whose macros took the result in the same cycle (996 ps for
 ``lk_op``). With the banks' command stage (design review I5) it is the top
 wire (up to 350 ps for ``lk_lane_mask``), the bank's 65 ps to its command
 register or 275 ps to the write source register, less the 30 ps by which
-the lookup's reference arrives after the bank's. Output minimums are left
+the lookup's reference arrives after the bank's. Since the write source
+moved a cycle ahead (design review I6), ``lk_op`` and the
+``lk_source_`` ports feed only registers in the bank and take the 640 ps of
+the other ``lk_`` inputs. That figure is not derived for the new ports,
+which leave from the lookup's edge-2 registers at its south end like the
+rest of the bus. Output minimums are left
 at zero, which asks each output to change no earlier than the hold
 uncertainty after the reference. Read on top run 22, the worst bits would
 ask for negative minimums, that is outputs held past the reference: bank

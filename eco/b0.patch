@@ -5,7 +5,7 @@
 diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
 --- a/rtl/moire_lookup.sv
 +++ b/rtl/moire_lookup.sv
-@@ -1045,11 +1045,17 @@
+@@ -1057,11 +1057,17 @@
    // B0 gates this net with the three-quarters-full compare of hook_occupancy.
    (* keep *) logic hook_replay_wins;
    logic            replay_wins;
@@ -25,7 +25,7 @@ diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
      .out (replay_wins)
    );
  
-@@ -1175,7 +1181,9 @@
+@@ -1187,7 +1193,9 @@
      .access_read_data      (access_read_data)
    );
  
@@ -36,6 +36,7 @@ diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
      .clk                   (clk),
      .rst_n                 (rst_n),
      .access                (access),
+Only in b/rtl: moire_lookup.sv.orig
 diff -ru a/rtl/moire_lookup_status.sv b/rtl/moire_lookup_status.sv
 --- a/rtl/moire_lookup_status.sv
 +++ b/rtl/moire_lookup_status.sv

@@ -18,8 +18,11 @@ module moire_bank
   input  logic [SECTORS-1:0]           lk_sector_mask,
   input  logic [LANES-1:0]             lk_lane_mask,
   input  logic [LANES*WORD_OFF_W-1:0]  lk_word_offset,
-  input  logic [STORE_SLOT_W-1:0]      lk_store_slot,
-  input  logic                         lk_fill_slot,
+
+  // write source of the next result, a cycle ahead of it
+  input  logic [STORE_SLOT_W-1:0]      lk_source_store_slot,
+  input  logic                         lk_source_fill_slot,
+  input  logic                         lk_source_fill,
 
   // store data at issue
   input  logic                         st_valid,
@@ -82,6 +85,8 @@ module moire_bank
 
   logic [SECTOR_BITS-1:0]            fill_buffer_data;
 
+  logic [STORE_SLOT_W-1:0]           source_store_slot;
+  logic                              source_fill_slot;
   logic                              source_fill;
   logic                              source_hold;
   sector_t                           source_data;
@@ -125,6 +130,21 @@ module moire_bank
     command_word_offset <= lk_word_offset;
   end
 
+  // The write source comes a cycle ahead of its command, so the slot reads
+  // of edge 4 start at these registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source_fill <= 1'b0;
+    end else begin
+      source_fill <= lk_source_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    source_store_slot <= lk_source_store_slot;
+    source_fill_slot  <= lk_source_fill_slot;
+  end
+
   // ---------------------------------------------------------------------------
   // Command decode
   // ---------------------------------------------------------------------------
@@ -160,7 +180,7 @@ module moire_bank
     .write_valid (st_valid),
     .write_index (st_slot),
     .write_data  ({st_half_partial, st_half_full, st_byte_mask, st_data}),
-    .read_index  (lk_store_slot),
+    .read_index  (source_store_slot),
     .read_data   ({slot_half_partial, slot_half_full, slot_byte_mask, slot_data})
   );
 
@@ -178,7 +198,7 @@ module moire_bank
     .write_valid (fill_valid),
     .write_index (fill_slot),
     .write_data  (fill_data),
-    .read_index  (lk_fill_slot),
+    .read_index  (source_fill_slot),
     .read_data   (fill_buffer_data)
   );
 
@@ -190,8 +210,6 @@ module moire_bank
   // store slot at edge 3 and the next store writes it at edge 5 at the
   // earliest, and a freed fill slot takes its next beat at edge 6, so the
   // entry loaded here is always the command's own.
-  assign source_fill = (lk_op == LK_FILL);
-
   // Held through the write slot of a partial store, whose merge at edge 6
   // still needs the store bytes. The lookup leaves that slot empty.
   assign source_hold = (command_op == LK_STORE_RMW);
@@ -311,14 +329,13 @@ module moire_bank
     end
   end
 
-  // way of the edge-5 read
+  // way of the edge-5 read, written out because Icarus takes no loop
+  // variable as an index into the packed read data
   for (genvar h = 0; h < HALVES; h++) begin : gen_way_select
-    always_comb begin
-      way_read_data[h] = '0;
-      for (int w = 0; w < WAYS; w++) begin
-        way_read_data[h] = way_read_data[h] | (sram_read_data[w][h] & {HALF_BITS{read_way[h][w]}});
-      end
-    end
+    assign way_read_data[h] = (sram_read_data[0][h] & {HALF_BITS{read_way[h][0]}})
+                            | (sram_read_data[1][h] & {HALF_BITS{read_way[h][1]}})
+                            | (sram_read_data[2][h] & {HALF_BITS{read_way[h][2]}})
+                            | (sram_read_data[3][h] & {HALF_BITS{read_way[h][3]}});
   end
 
   // ---------------------------------------------------------------------------

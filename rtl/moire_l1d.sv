@@ -134,8 +134,10 @@ module moire_l1d
   logic [SECTORS-1:0]           lk_sector_mask;
   logic [LANES-1:0]             lk_lane_mask;
   logic [LANES*WORD_OFF_W-1:0]  lk_word_offset;
-  logic [STORE_SLOT_W-1:0]      lk_store_slot;
   logic                         lk_fill_slot;
+  logic [STORE_SLOT_W-1:0]      lk_source_store_slot;
+  logic                         lk_source_fill_slot;
+  logic                         lk_source_fill;
   logic                         lk_rsp;
   logic                         lk_fault;
   logic [WARP_W-1:0]            lk_warp;
@@ -261,12 +263,14 @@ module moire_l1d
     .lk_sector_mask   (lk_sector_mask),
     .lk_lane_mask     (lk_lane_mask),
     .lk_word_offset   (lk_word_offset),
-    .lk_store_slot    (lk_store_slot),
     .lk_fill_slot     (lk_fill_slot),
     .lk_rsp           (lk_rsp),
     .lk_fault         (lk_fault),
     .lk_warp          (lk_warp),
     .lk_reg           (lk_reg),
+    .lk_source_store_slot (lk_source_store_slot),
+    .lk_source_fill_slot  (lk_source_fill_slot),
+    .lk_source_fill       (lk_source_fill),
     .fill_valid       (fill_valid),
     .fill_slot        (fill_slot),
     .fill_id          (fill_id),
@@ -313,8 +317,9 @@ module moire_l1d
     .lk_sector_mask (lk_sector_mask),
     .lk_lane_mask   (lk_lane_mask),
     .lk_word_offset (lk_word_offset),
-    .lk_store_slot  (lk_store_slot),
-    .lk_fill_slot   (lk_fill_slot),
+    .lk_source_store_slot (lk_source_store_slot),
+    .lk_source_fill_slot  (lk_source_fill_slot),
+    .lk_source_fill       (lk_source_fill),
     .st_valid       (st_valid),
     .st_slot        (st_slot),
     .st_data        (st_data[SECTOR_BITS*0 +: SECTOR_BITS]),
@@ -342,8 +347,9 @@ module moire_l1d
     .lk_sector_mask (lk_sector_mask),
     .lk_lane_mask   (lk_lane_mask),
     .lk_word_offset (lk_word_offset),
-    .lk_store_slot  (lk_store_slot),
-    .lk_fill_slot   (lk_fill_slot),
+    .lk_source_store_slot (lk_source_store_slot),
+    .lk_source_fill_slot  (lk_source_fill_slot),
+    .lk_source_fill       (lk_source_fill),
     .st_valid       (st_valid),
     .st_slot        (st_slot),
     .st_data        (st_data[SECTOR_BITS*1 +: SECTOR_BITS]),
@@ -371,8 +377,9 @@ module moire_l1d
     .lk_sector_mask (lk_sector_mask),
     .lk_lane_mask   (lk_lane_mask),
     .lk_word_offset (lk_word_offset),
-    .lk_store_slot  (lk_store_slot),
-    .lk_fill_slot   (lk_fill_slot),
+    .lk_source_store_slot (lk_source_store_slot),
+    .lk_source_fill_slot  (lk_source_fill_slot),
+    .lk_source_fill       (lk_source_fill),
     .st_valid       (st_valid),
     .st_slot        (st_slot),
     .st_data        (st_data[SECTOR_BITS*2 +: SECTOR_BITS]),
@@ -400,8 +407,9 @@ module moire_l1d
     .lk_sector_mask (lk_sector_mask),
     .lk_lane_mask   (lk_lane_mask),
     .lk_word_offset (lk_word_offset),
-    .lk_store_slot  (lk_store_slot),
-    .lk_fill_slot   (lk_fill_slot),
+    .lk_source_store_slot (lk_source_store_slot),
+    .lk_source_fill_slot  (lk_source_fill_slot),
+    .lk_source_fill       (lk_source_fill),
     .st_valid       (st_valid),
     .st_slot        (st_slot),
     .st_data        (st_data[SECTOR_BITS*3 +: SECTOR_BITS]),

@@ -33,12 +33,16 @@ module moire_lookup
   output logic [SECTORS-1:0]           lk_sector_mask,
   output logic [LANES-1:0]             lk_lane_mask,
   output logic [LANES*WORD_OFF_W-1:0]  lk_word_offset,
-  output logic [STORE_SLOT_W-1:0]      lk_store_slot,
   output logic                         lk_fill_slot,
   output logic                         lk_rsp,
   output logic                         lk_fault,
   output logic [WARP_W-1:0]            lk_warp,
   output logic [REG_W-1:0]             lk_reg,
+
+  // write source of the next result, a cycle ahead of it
+  output logic [STORE_SLOT_W-1:0]      lk_source_store_slot,
+  output logic                         lk_source_fill_slot,
+  output logic                         lk_source_fill,
 
   // fill beat held in the top's fill buffer
   input  logic                         fill_valid,
@@ -231,6 +235,7 @@ module moire_lookup
   slot_t                   s1_slot;
   request_t                s1_request;
   slot_t                   s2_slot;
+  logic [STORE_SLOT_W-1:0] s3_store_slot;
   request_t                s2_request;
 
   action_e                 s3_action;
@@ -473,7 +478,7 @@ module moire_lookup
     .push_lane_mask   (lk_lane_mask),
     .push_warp        (lk_warp),
     .push_destination (lk_reg),
-    .push_store_slot  (lk_store_slot),
+    .push_store_slot  (s3_store_slot),
     .push_partial     (s3_partial),
     .xlat_done        (xlat_done),
     .xlat_done_entry  (s2_slot.xlat_entry),
@@ -906,13 +911,20 @@ module moire_lookup
     end
   end
 
+  // The bank reads its write source a cycle after the lookup result leaves,
+  // so the source is sent from the edge-2 registers, and the bank's select
+  // then starts at registers of its own.
+  assign lk_source_store_slot = s2_slot.store_slot;
+  assign lk_source_fill_slot  = s2_slot.fill_slot;
+  assign lk_source_fill       = s2_slot.kind == SLOT_FILL;
+
   always_ff @(posedge clk) begin
     lk_fault       <= (s2_slot.kind == SLOT_LOAD) ? load_fault : store_fault;
     lk_set         <= s2_request.va[14:7];
     lk_way         <= (s2_slot.kind == SLOT_FILL) ? s2_slot.fill_way : hit_way;
     lk_lane_mask   <= s2_request.lane_mask;
     lk_word_offset <= s2_request.word_offset;
-    lk_store_slot  <= s2_slot.store_slot;
+    s3_store_slot  <= s2_slot.store_slot;
     lk_fill_slot   <= s2_slot.fill_slot;
     lk_warp        <= s2_request.warp;
     lk_reg         <= s2_request.destination;

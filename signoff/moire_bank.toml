@@ -62,7 +62,7 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 # read from flat timing of the routed levels, as the plan's section on port
 # budgets gives them.
 [[timing.port]]
-name      = ["lk_set*", "lk_way*", "lk_lane_mask*", "lk_word_offset*"]
+name      = ["lk_op*", "lk_set*", "lk_way*", "lk_lane_mask*", "lk_word_offset*", "lk_source_*"]
 modes     = ["func"]
 input_ns  = [0.060, 0.640]      # lookup registers and top wire
 driver    = "BUFx4_ASAP7_75t_R"
@@ -72,13 +72,6 @@ load_ff   = 10
 name      = ["lk_sector_mask*"]
 modes     = ["func"]
 input_ns  = [0.060, 0.500]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = ["lk_op*", "lk_store_slot*", "lk_fill_slot*"]
-modes     = ["func"]
-input_ns  = [0.060, 0.480]      # into the write source select
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

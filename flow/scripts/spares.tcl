@@ -2,9 +2,11 @@
 # spares.tcl : spare groups of gates and scan flops
 # =============================================================================
 
-# Each group holds ten gates and a tie cell on RVT and two scan flops on the
-# main clock. A group within reach of a further clock's registers also holds
-# one flop of that clock, so that its spares sit on leaves near that logic.
+# Each group holds ten gates and a tie cell on RVT. Two scan flops on the
+# main clock come with each group, and stand in the group itself or in the
+# nearest group within reach of the main clock's ungated registers. A group
+# within reach of a further clock's registers also holds one flop of that
+# clock, so that its spares sit on leaves near that logic.
 # Gates are dont_touch. Flops stay free, so that the tree builder can drive
 # them from a leaf of their clock.
 set spare_gates {NAND2x1 NOR2x1 INVx2 AOI22x1 OAI22x1 AND2x2 OR2x2 XOR2x2 MAJx2 BUFx2}
@@ -34,12 +36,13 @@ foreach clock [all_clocks] {
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Registers of a further clock, by place
+# Registers of a clock net, by place
 proc register_points {net} {
   set points {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       set box [$inst getBBox]
       lappend points [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -73,8 +76,12 @@ foreach master $group_masters {
 
 set logic_points {}
 set logic_area   0.0
+set has_blocks   0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set has_blocks 1
+  }
   if {[$master getType] ne "CORE"} {
     continue
   }
@@ -82,6 +89,25 @@ foreach inst [$block getInsts] {
   lappend logic_points [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                              [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   set logic_area [expr {$logic_area + [master_area $master]}]
+}
+
+# A partition's port buffers are placed at its pins after the groups, and
+# one at the pin edge of bank run 11 lay 30.1 um from every group, so each
+# placed pin counts as a logic cell here, moved just inside the core. The
+# top's pins often lie beside a partition, where no group can stand.
+set core_box [$block getCoreArea]
+set pins     [$block getBTerms]
+if {$has_blocks} {
+  set pins {}
+}
+foreach bterm $pins {
+  set box [$bterm getBBox]
+  if {[$box dx] == 0 && [$box dy] == 0} {
+    continue
+  }
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+  lappend logic_points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 proc nearest {point points} {
@@ -173,6 +199,38 @@ foreach further $further_clocks {
   }
 }
 
+# The main clock's flops also stand near its ungated registers, which its
+# port net drives directly before the tree, because the tree stage may hang a
+# spare flop only on a leaf of working registers. Flops far from them made a
+# leaf of 100 um with 489 ps of clock slew (bank run 11). A group beyond reach
+# of those registers hands its flops to the nearest group within reach, so the
+# spare share stays as sized.
+set main_net    [lindex [lindex $spare_flops 0] 1]
+set main_points [register_points $main_net]
+set within      {}
+set index 0
+foreach site $sites {
+  if {[llength $main_points] && [lindex [nearest $site $main_points] 0] <= $spare_reach} {
+    lappend within $index
+  }
+  incr index
+}
+set main_share [dict create]
+set index 0
+foreach site $sites {
+  if {![llength $within] || $index in $within} {
+    set target $index
+  } else {
+    set target_points {}
+    foreach candidate $within {
+      lappend target_points [lindex $sites $candidate]
+    }
+    set target [lindex $within [lindex [nearest $site $target_points] 1]]
+  }
+  dict incr main_share $target
+  incr index
+}
+
 # -----------------------------------------------------------------------------
 # Groups
 # -----------------------------------------------------------------------------
@@ -204,7 +262,12 @@ foreach site $sites {
     lappend spare_gate_insts $inst
   }
 
-  set group_flops $spare_flops
+  set group_flops {}
+  if {[dict exists $main_share $group]} {
+    for {set copy 0} {$copy < [dict get $main_share $group]} {incr copy} {
+      lappend group_flops {*}$spare_flops
+    }
+  }
   foreach further $further_clocks {
     if {[dict exists $further_sites [lindex $further 0] $group]} {
       lappend group_flops $further
