@@ -126,6 +126,21 @@ foreach entry $macro_clock_pins {
   $iterm connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  # A twin far from its leaf hung a long branch on a net of 60 loads, and its
+  # macro clock came 200 ps late (bank run 12, first tree). Such a twin is fed
+  # by a buffer of its own beside the leaf buffer.
+  if {[ord::dbu_to_microns $best_distance] > 40.0} {
+    set feed     [odb::dbInst_create $block [$best getMaster] macro_clock_feed_$index]
+    set feed_net [odb::dbNet_create $block macro_clock_feed_net_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect [[$best findITerm A] getNet]
+    [$feed findITerm Y] connect $feed_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed_net
+    $feed setLocation {*}[$best getLocation]
+    $feed setPlacementStatus PLACED
+  }
   puts [format "Macro clock pin %s/%s on a twin of %s, %.1f um away" [[$iterm getInst] getName] \
           [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   incr index

@@ -2,11 +2,9 @@
 # spares.tcl : spare groups of gates and scan flops
 # =============================================================================
 
-# Each group holds ten gates and a tie cell on RVT. Two scan flops on the
-# main clock come with each group, and stand in the group itself or in the
-# nearest group within reach of the main clock's ungated registers. A group
-# within reach of a further clock's registers also holds one flop of that
-# clock, so that its spares sit on leaves near that logic.
+# Each group holds ten gates and a tie cell on RVT and two scan flops on the
+# main clock. A group within reach of a further clock's registers also holds
+# one flop of that clock, so that its spares sit on leaves near that logic.
 # Gates are dont_touch. Flops stay free, so that the tree builder can drive
 # them from a leaf of their clock.
 set spare_gates {NAND2x1 NOR2x1 INVx2 AOI22x1 OAI22x1 AND2x2 OR2x2 XOR2x2 MAJx2 BUFx2}
@@ -199,38 +197,6 @@ foreach further $further_clocks {
   }
 }
 
-# The main clock's flops also stand near its ungated registers, which its
-# port net drives directly before the tree, because the tree stage may hang a
-# spare flop only on a leaf of working registers. Flops far from them made a
-# leaf of 100 um with 489 ps of clock slew (bank run 11). A group beyond reach
-# of those registers hands its flops to the nearest group within reach, so the
-# spare share stays as sized.
-set main_net    [lindex [lindex $spare_flops 0] 1]
-set main_points [register_points $main_net]
-set within      {}
-set index 0
-foreach site $sites {
-  if {[llength $main_points] && [lindex [nearest $site $main_points] 0] <= $spare_reach} {
-    lappend within $index
-  }
-  incr index
-}
-set main_share [dict create]
-set index 0
-foreach site $sites {
-  if {![llength $within] || $index in $within} {
-    set target $index
-  } else {
-    set target_points {}
-    foreach candidate $within {
-      lappend target_points [lindex $sites $candidate]
-    }
-    set target [lindex $within [lindex [nearest $site $target_points] 1]]
-  }
-  dict incr main_share $target
-  incr index
-}
-
 # -----------------------------------------------------------------------------
 # Groups
 # -----------------------------------------------------------------------------
@@ -262,12 +228,7 @@ foreach site $sites {
     lappend spare_gate_insts $inst
   }
 
-  set group_flops {}
-  if {[dict exists $main_share $group]} {
-    for {set copy 0} {$copy < [dict get $main_share $group]} {incr copy} {
-      lappend group_flops {*}$spare_flops
-    }
-  }
+  set group_flops $spare_flops
   foreach further $further_clocks {
     if {[dict exists $further_sites [lindex $further 0] $group]} {
       lappend group_flops $further
