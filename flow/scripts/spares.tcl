@@ -12,8 +12,11 @@ set spare_reach 25.0
 
 # Repair, hold and tree buffers grow the cell area by about 10% after this
 # stage, which left the partitions at 1.87% and 1.83% of their final cell
-# area (bank run 10, lookup run 9). The groups are sized for 2.5% now.
-set spare_share 0.025
+# area (bank run 10, lookup run 9). The groups are sized for 2.5% unless the
+# level's placement script asks for more.
+if {![info exists spare_share]} {
+  set spare_share 0.025
+}
 
 # -----------------------------------------------------------------------------
 # Clock nets
@@ -74,12 +77,8 @@ foreach master $group_masters {
 
 set logic_points {}
 set logic_area   0.0
-set has_blocks   0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set has_blocks 1
-  }
   if {[$master getType] ne "CORE"} {
     continue
   }
@@ -89,13 +88,47 @@ foreach inst [$block getInsts] {
   set logic_area [expr {$logic_area + [master_area $master]}]
 }
 
-# A partition's port buffers are placed at its pins after the groups, and
-# one at the pin edge of bank run 11 lay 30.1 um from every group, so each
-# placed pin counts as a logic cell here, moved just inside the core. The
-# top's pins often lie beside a partition, where no group can stand.
+# Buffers placed after the groups stand where no cell stood before: port
+# buffers at a partition's pins (30.1 um from every group on bank run 11),
+# and tree and hold buffers in the top's channels (119.7 um on top run 22).
+# Every free point of the core on a 5 um grid is therefore held within
+# reach less the 3.5 um that a cell can lie from its nearest point, and
+# every placed pin of a partition counts as a logic cell. The top's pins often
+# lie beside a partition, where no group can stand.
 set core_box [$block getCoreArea]
-set pins     [$block getBTerms]
-if {$has_blocks} {
+set blocked  {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                          [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+
+set grid_pitch  5.0
+set free_points {}
+set grid_low_x  [expr {[ord::dbu_to_microns [$core_box xMin]] + $grid_pitch / 2}]
+set grid_low_y  [expr {[ord::dbu_to_microns [$core_box yMin]] + $grid_pitch / 2}]
+set grid_high_x [ord::dbu_to_microns [$core_box xMax]]
+set grid_high_y [ord::dbu_to_microns [$core_box yMax]]
+for {set x $grid_low_x} {$x < $grid_high_x} {set x [expr {$x + $grid_pitch}]} {
+  for {set y $grid_low_y} {$y < $grid_high_y} {set y [expr {$y + $grid_pitch}]} {
+    set free 1
+    foreach box $blocked {
+      lassign $box low_x low_y high_x high_y
+      if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend free_points [list $x $y]
+    }
+  }
+}
+
+set pins [$block getBTerms]
+if {[$block getName] eq "moire_l1d"} {
   set pins {}
 }
 foreach bterm $pins {
@@ -155,6 +188,11 @@ while {1} {
 
   foreach point $logic_points {
     if {[lindex [nearest $point $sites] 0] > $spare_reach} {
+      lappend sites $point
+    }
+  }
+  foreach point $free_points {
+    if {[lindex [nearest $point $sites] 0] > $spare_reach - 3.5} {
       lappend sites $point
     }
   }

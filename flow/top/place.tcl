@@ -241,6 +241,9 @@ puts "lk_ bits split by column: $split"
 # Spare cells
 # -----------------------------------------------------------------------------
 
+# The top's cell area grows by half after this stage, with its clock chains
+# and hold buffers, and 2.5% here left 1.68% of the final area (top run 22).
+set spare_share 0.04
 source flow/scripts/spares.tcl
 
 # -----------------------------------------------------------------------------
