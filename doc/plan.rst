@@ -825,6 +825,69 @@ The sticky flag is a spare core-domain flop on an ungated leaf of
 against A0. The ECO script is first run on the first routed A0 lookup, with
 equivalence and crossings, long before A0 is signed off.
 
+12.1 Layer XOR
+--------------
+
+The B0 lookup GDS is compared with the A0 lookup GDS by an XOR of the whole
+flattened top cell (``make b0-xor``, files given as ``A0_GDS`` and
+``B0_GDS``). On each listed layer the XOR must be empty and both files must
+hold the same number of shapes, because an instance stacked exactly on a twin
+adds shapes without XOR area. A listed layer that is empty in both files
+fails. The layers are listed below with their numbers in the ASAP7 layer map,
+all of drawing purpose.
+
+==========  =====  ===========================================================================
+Layer       GDS    Reason
+==========  =====  ===========================================================================
+well        1/0    N-well, which changes with any cell that is added, moved or flipped
+fin         2/0    Fins, which set the width of every device
+Gate        7/0    Gate of every transistor
+GCut        10/0   Gate cut, which splits a gate line between the devices of a cell
+Active      11/0   Diffusion of every device
+Nselect     12/0   N+ implant
+Pselect     13/0   P+ implant
+LIG         16/0   Local interconnect to the gates
+LISD        17/0   Local interconnect to sources and drains
+SDT         88/0   Source-drain trench contact under LISD
+V0          18/0   Contact from local interconnect to M1. The router's lowest via is V1, so
+                   every V0 cut belongs to a cell
+SLVT        97/0   SLVT implant. The RVT, LVT and SLVT cells of one footprint differ on this
+                   layer and LVT alone, so a threshold swap shows nowhere else
+LVT         98/0   LVT implant, as for SLVT
+BOUNDARY    100/0  Cell outlines. Not a mask, but it shows an added or moved cell by its place
+==========  =====  ===========================================================================
+
+M1 and every layer above it are left out, because a metal-only change may
+reroute any net. M1 goes with them, since the router lands V1 on the cells'
+M1 pins and a landing often reaches past the pin. In the A0 lookup 31,362
+pieces of V1 landings lie outside the cells' own M1, and every M1 difference
+between the B0 and A0 lookups lies inside a V1 landing. The layer map's
+Dummy (8/0) and SRAMVT (110/0) are left out as well. The three standard-cell
+libraries draw neither and the memories have no layout, so both layers are
+empty at every level and would fail the XOR. Pin and label purposes are not
+masks.
+
+12.2 Spare Placement
+--------------------
+
+``make spare-placement`` lists every spare cell of each level's final
+database, and of the B0 lookup once it exists, one CSV file a level with a
+summary. A row gives the group, master, lower-left corner and orientation of
+the spare, and for a flop its clock leaf net, the clock port behind that
+net, and its scan chain and position. A position counts the level's own
+flops from ``scan_in``, the first being 1, and a partition that a top-level
+chain crosses adds nothing to it.
+
+A B0 spare counts as used when a pin that A0 ties is no longer tied, or when
+an output drives a load that it did not drive in A0. The share of cell area
+and the largest distance from a logic cell to a group centre are measured as
+in the spare report. The listing judges no limit. It fails when a level's
+database is missing, when a chain cannot be traced, and when a B0 spare is
+missing, added, moved or remastered against A0.
+
+``make b0-xor-cases`` and ``make spare-placement-cases`` show both checks
+failing on bad inputs made from the A0 lookup under ``tests/cases/``.
+
 ===============================
 13. Verification
 ===============================
