@@ -27,6 +27,7 @@ include flow/top/top.mk
 include ci.mk
 include tests/checks.mk
 include eco/b0.mk
+include tests/b0_checks.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off and hand-off

@@ -191,6 +191,7 @@ proc leaves_of {net} {
     set inst   [$iterm getInst]
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[string match spare* [$inst getName]]} continue
     set box [$inst getBBox]
     set x   [expr {([$box xMin] + [$box xMax]) / 2}]
     set y   [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -248,6 +249,52 @@ foreach name $tree_nets {
   }
   puts [format "Free leaves of %s: %d" $name [llength $leaves]]
 }
+
+# A spare flop may only take a leaf that clocks working registers, so each
+# joins the nearest free leaf of its clock. One farther than 40 um keeps a
+# leaf of its own, since a longer leaf fails the clock slew limit (489 ps on
+# a 100 um leaf, bank run 11).
+set joined 0
+set alone  0
+foreach name $tree_nets {
+  set net [$block findNet $name]
+  if {![dict exists $leaf_heads $name]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match spare*_flop* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best          ""
+    set best_distance 1e12
+    foreach head [dict get $leaf_heads $name] {
+      lassign [[$head getInst] getLocation] head_x head_y
+      set distance [expr {abs($head_x - $x) + abs($head_y - $y)}]
+      if {$distance < $best_distance} {
+        set best          $head
+        set best_distance $distance
+      }
+    }
+    if {$best ne "" && [ord::dbu_to_microns $best_distance] <= 40.0} {
+      move_pins [list $iterm] [[[$best getInst] findITerm Y] getNet]
+      incr joined
+    } else {
+      set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_$leaf_count"]
+      set output [odb::dbNet_create $block "clock_leaf_net_$leaf_count"]
+      $output setSigType CLOCK
+      incr leaf_count
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      move_pins [list $iterm] $output
+      place_at $buffer [list $x $y]
+      dict lappend leaf_heads $name [$buffer findITerm A]
+      incr alone
+    }
+  }
+}
+puts "Spare flops on free leaves: $joined, on leaves of their own: $alone"
 
 # Gated leaves: the gate keeps its first leaf, and each other leaf gets a
 # copy with the same inputs.
