@@ -38,8 +38,6 @@ include eco/b0.mk
 SIGNOFF_LEVELS := moire_bank moire_lookup moire_l1d
 SIGNOFF_JOBS   := 4
 
-.PHONY: handoff
-
 signoff: gds-bank gds-lookup gds-top
 	@mkdir -p $(BUILD)/own && rm -f $(BUILD)/own/signoff_failed
 	@for level in $(SIGNOFF_LEVELS); do \
@@ -52,8 +50,27 @@ signoff: gds-bank gds-lookup gds-top
 	  echo "Not signed off: $$(tr '\n' ' ' < $(BUILD)/own/signoff_failed)"; exit 1; \
 	fi
 
-handoff: gds-bank gds-lookup gds-top
-	tests/handoff/collect.sh
+# Hand-off of each stepping, in build/handoff/A0 and build/handoff/B0. The B0
+# lookup and top are an ECO of the A0 lookup database, built outside this
+# flow into folders of their own, and B0 keeps the A0 bank.
+B0_LOOKUP_BUILD ?= $(BUILD)/moire_lookup_b0
+B0_TOP_BUILD    ?= $(BUILD)/top_b0
+A0_HANDOFF_DEPS := gds-bank gds-lookup gds-top views-bank views-lookup
+
+handoff_env = BUILD=$(BUILD) HANDOFF_TARGET="make $(1)" \
+              ECO_LEVELS="$(strip $(foreach level,$(PARTITIONS),$(if $(ECO_$(level)),$(level))))" \
+              B0_LOOKUP_BUILD=$(B0_LOOKUP_BUILD) B0_TOP_BUILD=$(B0_TOP_BUILD)
+
+.PHONY: handoff handoff-a0 handoff-b0
+
+handoff: $(A0_HANDOFF_DEPS)
+	$(call handoff_env,handoff) tests/handoff/collect.sh A0 B0
+
+handoff-a0: $(A0_HANDOFF_DEPS)
+	$(call handoff_env,handoff-a0) tests/handoff/collect.sh A0
+
+handoff-b0: gds-bank views-bank
+	$(call handoff_env,handoff-b0) tests/handoff/collect.sh B0
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,46 +1,29 @@
 # =============================================================================
-# views.tcl : abstract and timing view of a final level at one corner
+# views.tcl : abstract and timing view of the routed top at one corner
 # =============================================================================
 
-# One corner a session, because a session with several gives every view the
-# slow corner's clock-to-output.
-set platform $::env(PLATFORM_DIR)
-set corner   $::env(CORNER)
-set output   $::env(OUTPUT_DIR)
-
-source $platform/liberty_suppressions.tcl
-
-foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2\[12\]*]] {
-    read_liberty $lib
-  }
-}
-foreach lib [glob $platform/lib/NLDM/fake*.lib] {
-  read_liberty $lib
-}
-foreach lib $::env(BLOCK_LIBS) {
+# The partitions' views stand in for their instances. They are read ahead of
+# the flow's views script, whose loader then reads the standard cells, the
+# database and the SDC.
+foreach lib $env(BLOCK_LIBS) {
   read_liberty $lib
 }
 
-read_db $::env(INPUT_DB)
-set level [[ord::get_db_block] getName]
-read_spef $::env(SPEF)
+# The top's flat instance names hold slashes (u_response/u_west_lanes/_1021_),
+# which the SDF writer escapes and the reader then cannot find, so 21,067 of
+# the top's 37,568 cells kept their plain delays in the derated and earliest
+# models (top run 22). Each annotation file is read with the slashes plain.
+rename read_sdf read_sdf_escaped
 
-# The view carries no driving cell on the clock port, so the SDC is read
-# without its drivers.
-set sdc [open $::env(SDC)]
-set text [read $sdc]
-close $sdc
-set copy [open $output/$level.views.sdc w]
-puts $copy [join [lsearch -all -inline -not -regexp [split $text \n] {^set_driving_cell}] \n]
-close $copy
-
-set ::clock_tree_built 1
-read_sdc $output/$level.views.sdc
-set_propagated_clock [all_clocks]
-
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $output/$level.lef
+proc read_sdf {args} {
+  set file [lindex $args end]
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set plain [open $file.plain w]
+  puts -nonewline $plain [string map {\\/ /} $text]
+  close $plain
+  read_sdf_escaped {*}[lrange $args 0 end-1] $file.plain
 }
-write_timing_model -library_name ${level}_$corner -cell_name $level $output/${level}_$corner.lib
-puts "Views of $level at $corner in $output"
+
+source flow/scripts/views.tcl

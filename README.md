@@ -145,6 +145,19 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the project's own OpenROAD stages in
 Every stage saves its database under `build/` and reruns only when the
 content of its inputs changes.
 
+## Hand-off
+
+`make handoff` collects the hand-off to chip integration for A0 and B0 in
+`build/handoff/A0/` and `build/handoff/B0/`, one folder a level: GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF for each corner (one extraction, as
+the kit has one set of extraction rules), the `func` and `shift` SDC and the
+routed database, with a `MANIFEST` of checksums and a note that names the run
+and commit of every file. `make handoff-a0` and `make handoff-b0` collect one
+stepping, the B0 lookup and top from the folders that `B0_LOOKUP_BUILD` and
+`B0_TOP_BUILD` name. A missing file fails the collection. What the views
+model, and the pins, clocks, budgets, resets, power and scan chains, are in
+the Moire-L1D Integration Notes.
+
 ## Repository
 
 | Folder | Contents |
