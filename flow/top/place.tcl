@@ -355,7 +355,7 @@ foreach net [$block getNets] {
   set driver_side ""
   set driver_y    0
   foreach side {west east strip over} {
-    set pins($side) {}
+    set loads($side) {}
   }
   foreach iterm [$net getITerms] {
     set side [lookup_side [$iterm getBBox]]
@@ -363,7 +363,7 @@ foreach net [$block getNets] {
       set driver_side $side
       set driver_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
     } else {
-      lappend pins($side) $iterm
+      lappend loads($side) $iterm
     }
   }
   foreach bterm [$net getBTerms] {
@@ -376,14 +376,14 @@ foreach net [$block getNets] {
   if {$driver_side eq ""} {
     continue
   }
-  set west [expr {[llength $pins(west)] || $driver_side eq "west"}]
-  set east [expr {[llength $pins(east)] || $driver_side eq "east"}]
+  set west [expr {[llength $loads(west)] || $driver_side eq "west"}]
+  set east [expr {[llength $loads(east)] || $driver_side eq "east"}]
   if {!$west || !$east} {
     continue
   }
   set strip_y [expr {$driver_y > $span_mid ? $span_high + $strip_gap : $span_low - $strip_gap}]
   foreach side {west east} {
-    if {$side eq $driver_side || ![llength $pins($side)]} {
+    if {$side eq $driver_side || ![llength $loads($side)]} {
       continue
     }
     if {$driver_side eq "west" || $driver_side eq "east"} {
@@ -395,7 +395,7 @@ foreach net [$block getNets] {
     set side_net [odb::dbNet_create $block "bridge_${side}_net_$bridged"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $side_net
-    foreach load $pins($side) {
+    foreach load $loads($side) {
       $load disconnect
       $load connect $side_net
     }
