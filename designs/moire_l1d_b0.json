@@ -75,6 +75,9 @@
       "tb/moire_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "MOIRE_B0"
+    ],
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 2,

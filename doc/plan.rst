@@ -847,22 +847,46 @@ workload       Sustained load hits. Prints ``FIGURE lines_per_kcycle`` and ``FIG
                and writes the activity for power
 mixed          Loads, stores, misses, fills, partial stores and translation misses with random NoC and
                L2 TLB delays
-wake_burst     A fill that wakes many parked loads, and fill bursts, while hits are accepted
+wake_burst     A fill that wakes many parked loads, and fill bursts, while hits are accepted. A woken load
+               meets a stream of hits with 17, 18 and 24 loads in the replay queue, one or two woken loads
+               meet one empty LSU slot at either parity, and one meets a stream that parks an 18th load
 gather         A 32-line gather (more lines than miss entries) and a 32-request column to one set
 faults         A faulting load, a faulting store and a permission fault on a mapped page
 core_reset     Core reset alone in mid-traffic with 16 misses and translations outstanding, old-generation
-               responses, and a miss in the first cycle after the sweep
+               responses, and a miss in the first cycle after the sweep. Core reset alone with STATUS
+               bit 6 set, then a request and a STATUS read in the first cycle after the sweep
 store_order    Stores behind pending misses and parked loads, and three stores to an untranslated page
                followed by a load of the first store's address
 victim         Hits to the victim line between its miss and its first fill beat
 wt_stall       A store stream against a stalling NoC, then requests queued behind a full request
                stage, which must leave one a cycle once the NoC takes them. Prints the store rate
 ring           Every register, unknown addresses, forwarding, ring reset alone in mid-traffic, an access in
-               the first ring cycle after reset, and accesses during a core reset
+               the first ring cycle after reset, and accesses during a core reset. STATUS bit 6 set by a
+               full queue, written with 0 and with 1, cleared while the queue stays full and at 16 points
+               of its drain, and kept through a ring reset alone in mid-traffic
 partial        Partial stores followed by requests to the same line in the next slots
 translation    A fifth page while four translations are outstanding, stores to a page whose translation
                was replaced, and a load that parks for a free entry as the last translation arrives
 =============  ==========================================================================================
+
+Each build checks one stepping. The B0 design descriptions define
+``MOIRE_B0`` for their bench, which then expects the B0 arbiter and STATUS
+bit 6 of the B0 stepping. Every other build expects A0, with strict replay
+priority and bit 6 read as 0. A woken load that goes first must be answered
+within 24 cycles of its fill beat. Below the threshold in B0, each woken load
+must be answered 8 edges after an empty LSU slot, the woken loads taking the
+empty slots in turn, and a load that brings the occupancy to 18 must release
+a waiting replay within 24 cycles.
+
+The occupancy is not visible at the ports, so the model bounds it from the
+loads outstanding. A load answered after edge 8 holds a queue slot from its
+edge 3 until five edges before its answer, and the bounds leave one to three
+edges of margin for a registered count. From them the model keeps the values
+that bit 6 may hold in each cycle, and a STATUS read must return one of them
+for some cycle between its request and its answer. The access cycle of a
+write is not visible, so a clear that meets the last full cycle looks the
+same as one that acts a cycle later, and the rule that the set wins is
+checked only where the queue stays full through the whole write.
 
 The probe build (``tb/probes.sh``, run in CI) is the same testbench with
 checks bound inside the lookup, which the sign-off bench leaves out because

@@ -7,6 +7,25 @@ package moire_ref_pkg;
   import moire_pkg::*;
 
   // ---------------------------------------------------------------------------
+  // Stepping
+  // ---------------------------------------------------------------------------
+
+`ifdef MOIRE_B0
+  localparam logic STEPPING_B0 = 1'b1;
+`else
+  localparam logic STEPPING_B0 = 1'b0;
+`endif
+
+  localparam int REPLAY_DEPTH     = 24;
+  localparam int REPLAY_THRESHOLD = 18;     // B0, three quarters of REPLAY_DEPTH
+
+  // A woken replay closes the port ahead of new requests in A0 always, and in
+  // B0 only when the registered occupancy has reached the threshold.
+  function automatic logic replay_first(int occupancy);
+    return !STEPPING_B0 || occupancy >= REPLAY_THRESHOLD;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Types
   // ---------------------------------------------------------------------------
 
@@ -222,6 +241,100 @@ package moire_ref_pkg;
   function automatic void resynchronize();
     memory = backing;
     writes.delete();
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Replay-queue-full flag
+  // ---------------------------------------------------------------------------
+
+  // The occupancy is not seen at the ports, so the flag is kept as the set of
+  // values that it may hold in each cycle, bit 0 standing for 0 and bit 1 for
+  // 1. A ring access takes effect in one unknown cycle between its request
+  // and its answer.
+  localparam int         FLAG_HISTORY = 8192;    // cycles
+  localparam int         FLAG_BIT     = 6;
+  localparam logic [1:0] FLAG_CLEAR   = 2'b01;
+  localparam logic [1:0] FLAG_SET     = 2'b10;
+  localparam logic [1:0] FLAG_EITHER  = 2'b11;
+
+  typedef struct {
+    int unsigned first;      // cycle of the request
+    int unsigned last;       // cycle of the answer
+    logic        open;       // not answered yet
+    logic        taken;      // answered without error, so the clear took place
+    logic        full_met;   // the queue may have been full since the request
+  } clear_t;
+
+  logic [1:0]  flag_history [FLAG_HISTORY];
+  logic [1:0]  flag_values  = FLAG_CLEAR;   // values in cycle flag_cycle
+  int unsigned flag_cycle   = 0;            // next cycle to be stepped
+  clear_t      clears       [$];
+
+  // A write of STATUS with bit 6 set, from the cycle of its request. A0 has
+  // no flag, so the write does nothing there.
+  function automatic void flag_clear_sent(int unsigned first);
+    clear_t clear;
+
+    if (!STEPPING_B0)
+      return;
+    clear.first    = first;
+    clear.last     = 0;
+    clear.open     = 1'b1;
+    clear.taken    = 1'b0;
+    clear.full_met = 1'b0;
+    clears.push_back(clear);
+  endfunction
+
+  function automatic void flag_clear_answered(int unsigned last, logic taken);
+    foreach (clears[i])
+      if (clears[i].open) begin
+        clears[i].open  = 1'b0;
+        clears[i].last  = last;
+        clears[i].taken = taken;
+        return;
+      end
+  endfunction
+
+  // Steps one cycle. The flag is cleared at each edge with the core reset
+  // low, set at the edge that ends a cycle with the queue full, and cleared
+  // by a write at the edge that ends its access cycle, unless the queue is
+  // full in that cycle.
+  function automatic void flag_step(int unsigned c, logic in_reset, logic may_be_full, logic surely_full);
+    logic [1:0] next;
+
+    flag_history[c % FLAG_HISTORY] = flag_values;
+    next = flag_values;
+    if (STEPPING_B0 && surely_full)
+      next = FLAG_SET;
+    else if (STEPPING_B0 && may_be_full)
+      next = next | FLAG_SET;
+
+    foreach (clears[i]) begin
+      if (c < clears[i].first || (!clears[i].open && c > clears[i].last))
+        continue;
+      clears[i].full_met = clears[i].full_met || may_be_full;
+      if (!surely_full)
+        next = next | FLAG_CLEAR;
+      if (!clears[i].open && c == clears[i].last && clears[i].taken)
+        next = surely_full ? FLAG_SET : (clears[i].full_met ? FLAG_EITHER : FLAG_CLEAR);
+    end
+    while (clears.size() > 0 && !clears[0].open && clears[0].last < c)
+      void'(clears.pop_front());
+
+    if (in_reset)
+      next = FLAG_CLEAR;
+    flag_values = next;
+    flag_cycle  = c + 1;
+  endfunction
+
+  // Values that a read may return when its access falls between two cycles
+  function automatic logic [1:0] flag_between(int unsigned first, int unsigned last);
+    logic [1:0] values;
+
+    values = '0;
+    for (int unsigned c = first; c <= last; c++)
+      values = values | flag_history[c % FLAG_HISTORY];
+    return values;
   endfunction
 
 endpackage

@@ -233,6 +233,7 @@ module moire_tb;
   // Everything in flight is forgotten once the reset has acted on the edge
   // after its assertion.
   task automatic forget();
+    loads_discarded(core_fall + 1);
     foreach (outstanding[tag])
       tag_busy[tag] = 1'b0;
     outstanding.delete();
@@ -434,6 +435,8 @@ module moire_tb;
   task automatic record_start();
     accept_log.delete();
     noc_log.delete();
+    answer_log.delete();
+    idle_log.delete();
     recording = 1'b1;
   endtask
 
@@ -527,6 +530,50 @@ module moire_tb;
     ring(ring_read(6'h02, store_count, 1'b1));
     ring(ring_read(6'h03, miss_count, 1'b1));
     ring(ring_read(6'h20, 32'h0, 1'b1));
+    ring_wait();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Replay-queue-full flag
+  // ---------------------------------------------------------------------------
+
+  localparam logic [31:0] FLAG_WORD = 32'h1 << FLAG_BIT;
+
+  function automatic logic [31:0] status_word(int occupancy, int entries, logic held);
+    return {19'h0, held, 5'(entries), 1'b0, 6'(occupancy)};
+  endfunction
+
+  // The directed steps rely on a flag that the model knows, so each checks
+  // that once the model has caught up. A0 has no flag.
+  task automatic flag_known(logic value);
+    logic [1:0] expected;
+
+    cycles(FLAG_DELAY + 2);
+    expected = STEPPING_B0 && value ? FLAG_SET : FLAG_CLEAR;
+    if (flag_values != expected)
+      error($sformatf("the flag model holds values %b at cycle %0d, where %b was set up", flag_values, flag_cycle, expected));
+  endtask
+
+  // Loads parked on one held line fill the replay queue, and one more waits
+  // at the closed port
+  task automatic fill_queue(logic [VA_W-1:0] va);
+    int unsigned start;
+
+    load({va[VA_W-1:16], 16'hFF80}, 4'b0001, 50);
+    settle();
+    hold_line(va, 1'b1);
+    for (int n = 0; n <= REPLAY_DEPTH; n++)
+      load(va, 4'b1111, 50);
+    start = cycle;
+    while (outstanding.size() < REPLAY_DEPTH && cycle - start < 400)
+      @(posedge clk);
+    cycles(20);
+    if (outstanding.size() != REPLAY_DEPTH)
+      error($sformatf("%0d loads outstanding behind a full replay queue, expected %0d", outstanding.size(), REPLAY_DEPTH));
+  endtask
+
+  task automatic status_read(logic [31:0] value);
+    ring(ring_read(STATUS_ADDRESS, value, 1'b1));
     ring_wait();
   endtask
 
@@ -647,6 +694,7 @@ module moire_tb;
   task automatic run_wake_burst();
     vpn_t            page_a;
     vpn_t            page_b;
+    vpn_t            page_c;
     logic [VA_W-1:0] hot [$];
     logic [VA_W-1:0] cold;
     logic [VA_W-1:0] cold_second;
@@ -718,6 +766,20 @@ module moire_tb;
       woken_against_stream(hot, address(page_b, 150 + trial), 8 + 4 * trial);
     b0_wanted = 1'b0;
     @(posedge clk);
+
+    // A woken load against a new request at occupancies 17, 18 and 24, then
+    // released by one empty slot, and raised to the threshold with no empty
+    // slot
+    page_c = map(22, 12);
+    load(address(page_c, 0), 4'b0001, 50);
+    settle();
+    replay_meets_stream(hot, address(page_c, 230), address(page_c, 210), 17, 1, 0, 0);
+    replay_meets_stream(hot, address(page_c, 231), address(page_c, 211), 18, 1, 0, 0);
+    replay_meets_stream(hot, address(page_c, 232), address(page_c, 212), REPLAY_DEPTH, 1, 0, 0);
+    replay_meets_stream(hot, address(page_c, 233), address(page_c, 213), 12, 2, 40, 0);
+    replay_meets_stream(hot, address(page_c, 234), address(page_c, 214), 12, 1, 40, 0);
+    replay_meets_stream(hot, address(page_c, 235), address(page_c, 215), 12, 1, 41, 0);
+    replay_meets_stream(hot, address(page_c, 236), address(page_c, 216), 17, 1, 0, 40);
   endtask
 
   // Loads parked on one line are woken while a stream of hits offers a new
@@ -751,15 +813,130 @@ module moire_tb;
     foreach (parked[i])
       if (!outstanding.exists(parked[i]))
         answered++;
-    if (b0_forced && answered != 0)
+    if ((b0_forced || !replay_first(parked.size())) && answered != 0)
       error($sformatf("%0d of %0d woken loads replayed ahead of a stream of new requests under the B0 arbiter",
                       answered, parked.size()));
-    if (!b0_forced && answered != parked.size())
+    if (!b0_forced && replay_first(parked.size()) && answered != parked.size())
       error($sformatf("%0d of %0d woken loads replayed ahead of a stream of new requests under the A0 arbiter",
                       answered, parked.size()));
     settle();
     fill_delay_min = 2;
     fill_delay_max = 24;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Woken replays at the B0 threshold
+  // ---------------------------------------------------------------------------
+
+  localparam int WAKE_LIMIT = 24;   // cycles from a fill beat to the answer of the load it wakes, replay first
+
+  // Loads parked on a held line keep the replay queue at the given occupancy
+  // while the fill of a second line wakes the loads parked on it, and hits
+  // offer a new request in every cycle. With a gap, the LSU leaves one slot
+  // empty that many requests after the fill, and with a raise one more load
+  // of the held line joins the stream there.
+  task automatic replay_meets_stream(logic [VA_W-1:0] hot [$], logic [VA_W-1:0] held, logic [VA_W-1:0] cold,
+                                     int occupancy, int woken, int gap_after, int raise_after);
+    int unsigned parked [$];
+    int unsigned answers [$];
+    int unsigned empty [$];
+    int unsigned beat_at;
+    int unsigned raise_at;
+    int unsigned taken;
+    int unsigned start;
+    int          left;
+    logic        first;
+    string       what;
+
+    // Queue at the given occupancy, woken loads last
+    hold_line(held, 1'b1);
+    hold_line(cold, 1'b1);
+    for (int n = 0; n < occupancy - woken; n++)
+      load(held, 4'b1111, 50);
+    for (int n = 0; n < woken; n++)
+      load(cold, 4'b0001, 60);
+    drain();
+    cycles(40);
+    foreach (outstanding[tag])
+      if (outstanding[tag].outcome.line == physical_line(cold))
+        parked.push_back(tag);
+
+    // Stream of hits, and the fill once the stream runs
+    record_start();
+    for (int n = 0; n < 160; n++)
+      load(hot[$urandom_range(15)], some_sectors(), 100);
+    taken = loads_accepted;
+    start = cycle;
+    while (loads_accepted < taken + 20 && cycle - start < 40)
+      @(posedge clk);
+    release_line(cold);
+    beat_at = cycle;
+    if (gap_after > 0 || raise_after > 0) begin
+      taken = loads_accepted;
+      while (loads_accepted < taken + gap_after + raise_after)
+        @(posedge clk);
+      if (gap_after > 0)
+        lsu_gap = 1;
+      else
+        lsu_queue.insert(1, '{1'b0, held, 4'b1111, 7'd50});
+    end
+
+    // Until the woken loads are answered
+    start = cycle;
+    left  = parked.size();
+    while (left > 0 && cycle - start < 2000) begin
+      @(posedge clk);
+      left = 0;
+      foreach (parked[i])
+        if (outstanding.exists(parked[i]))
+          left++;
+    end
+    cycles(2);
+    recording = 1'b0;
+
+    // Records
+    raise_at = 0;
+    foreach (accept_log[i])
+      if (accept_log[i].va == held)
+        raise_at = accept_log[i].when;
+    foreach (answer_log[i])
+      foreach (parked[k])
+        if (answer_log[i].tag == parked[k])
+          answers.push_back(answer_log[i].answered);
+    answers.sort();
+    foreach (idle_log[i])
+      if (idle_log[i].when > beat_at && idle_log[i].ready)
+        empty.push_back(idle_log[i].when);
+
+    // Checks
+    first = replay_first(occupancy);
+    what  = $sformatf("%0d woken of %0d loads in the replay queue, fill beat at cycle %0d", woken, occupancy, beat_at);
+    if (answers.size() != parked.size()) begin
+      error($sformatf("%s: %0d of the woken loads answered", what, answers.size()));
+    end else if (raise_at != 0 && !first) begin
+      // The load of the held line brings the occupancy to the threshold
+      foreach (answers[k])
+        if (answers[k] <= raise_at + HIT_LIMIT || answers[k] > raise_at + WAKE_LIMIT)
+          error($sformatf("%s: woken load answered at cycle %0d, expected once the load accepted at cycle %0d brought the occupancy to %0d, within %0d cycles",
+                          what, answers[k], raise_at, REPLAY_THRESHOLD, WAKE_LIMIT));
+    end else if (first) begin
+      // The replay closes the port and goes ahead of the new requests
+      foreach (answers[k])
+        if (answers[k] > beat_at + WAKE_LIMIT + k)
+          error($sformatf("%s: woken load answered at cycle %0d, expected ahead of the stream within %0d cycles of the fill",
+                          what, answers[k], WAKE_LIMIT + k));
+    end else begin
+      // The port stays open, and each woken load takes the first slot that
+      // the LSU leaves empty, one slot each
+      foreach (answers[k])
+        if (k >= empty.size() || answers[k] != empty[k] + HIT_LIMIT)
+          error($sformatf("%s: woken load answered at cycle %0d, expected in the slot after empty LSU cycle %0d (cycle %0d)",
+                          what, answers[k], k + 1, k < empty.size() ? empty[k] : 0));
+    end
+
+    hold_line(held, 1'b0);
+    drain();
+    settle();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1083,6 +1260,7 @@ module moire_tb;
     vpn_t            page_a;
     vpn_t            page_b;
     vpn_t            page_c;
+    vpn_t            page_d;
     vpn_t            before_pages [4];
     vpn_t            after_pages [3];
     logic [VA_W-1:0] lines_b [$];
@@ -1275,6 +1453,30 @@ module moire_tb;
         ring_wait();
       end
     counters_at_rest();
+
+    // Core reset alone in mid-traffic with FULL_SEEN set, first with the
+    // queue draining and then after it drained, and a request and a STATUS
+    // read in the first cycle after the sweep
+    page_d = map(75, 49);
+    for (int trial = 0; trial < 2; trial++) begin
+      fill_queue(address(page_d, 100 + trial));
+      if (trial == 1) begin
+        hold_line(address(page_d, 100 + trial), 1'b0);
+        settle();
+      end
+      flag_known(1'b1);
+      traffic(lines_b, 100, 40, 50);
+      hold_line(address(page_d, 100 + trial), 1'b0);
+      cycles(6 + 20 * trial);
+      core_reset_assert();
+      cycles(20);
+      core_reset_release();
+      first_after_sweep(address(page_d, 120 + trial));
+      ring(ring_read(STATUS_ADDRESS, 32'h0, 1'b0));
+      ring_wait();
+      flag_known(1'b0);
+      settle();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1896,6 +2098,93 @@ module moire_tb;
     release_fills(2, 20);
     settle();
     counters_at_rest();
+
+    full_seen(map(102, 9), lines);
+  endtask
+
+  // Set by a full queue, held after it drains, cleared by a write of one
+  // and not by a write of zero, kept by a ring reset alone
+  task automatic full_seen(vpn_t page, logic [VA_W-1:0] lines [$]);
+    int   reads_clear;
+    int   reads_set;
+
+    // Cleared at rest
+    ring(ring_write(STATUS_ADDRESS, FLAG_WORD));
+    ring_wait();
+    flag_known(1'b0);
+    status_read(status_word(0, 0, 1'b0));
+
+    // Read while the queue is full and after it drains
+    fill_queue(address(page, 300));
+    flag_known(1'b1);
+    status_read(status_word(REPLAY_DEPTH, 1, 1'b0));
+    hold_line(address(page, 300), 1'b0);
+    settle();
+    status_read(status_word(0, 0, 1'b0));
+    flag_known(1'b1);
+
+    // Writes of zero and of one to bit 6
+    ring(ring_write(STATUS_ADDRESS, ~FLAG_WORD));
+    status_read(status_word(0, 0, 1'b0));
+    flag_known(1'b1);
+    ring(ring_write(STATUS_ADDRESS, FLAG_WORD));
+    status_read(status_word(0, 0, 1'b0));
+    flag_known(1'b0);
+    status_read(status_word(0, 0, 1'b0));
+
+    // A clear while the queue stays full
+    fill_queue(address(page, 301));
+    ring(ring_write(STATUS_ADDRESS, FLAG_WORD));
+    ring_wait();
+    flag_known(1'b1);
+    hold_line(address(page, 301), 1'b0);
+    settle();
+    status_read(status_word(0, 0, 1'b0));
+
+    // The last full cycle moved across the access of the clear, which must
+    // leave the flag at 0 after an early drain and at 1 after a late one
+    reads_clear = 0;
+    reads_set   = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      fill_queue(address(page, 310 + offset));
+      ring(ring_write(STATUS_ADDRESS, FLAG_WORD));
+      while (ring_queue.size() > 0)
+        @(posedge clk);
+      cycles(5 * offset);
+      hold_line(address(page, 310 + offset), 1'b0);
+      ring_wait();
+      settle();
+      status_read(status_word(0, 0, 1'b0));
+      if (flag_last_seen)
+        reads_set++;
+      else
+        reads_clear++;
+    end
+    $display("FULL_SEEN after a clear met by the drain: %0d reads of 0, %0d of 1", reads_clear, reads_set);
+    if (STEPPING_B0 && (reads_set == 0 || reads_clear == 0))
+      error($sformatf("the drain never met the access of the clear: FULL_SEEN read 0 %0d times and 1 %0d times",
+                      reads_clear, reads_set));
+    ring(ring_write(STATUS_ADDRESS, FLAG_WORD));
+    ring_wait();
+
+    // Ring reset alone in mid-traffic, and reads in its first ring cycle
+    fill_queue(address(page, 302));
+    hold_line(address(page, 302), 1'b0);
+    settle();
+    flag_known(1'b1);
+    traffic(lines, 400, 30, 50);
+    cycles(60);
+    ring_reset(4);
+    ring(ring_read(STATUS_ADDRESS, 32'h0, 1'b0));
+    ring(ring_read(6'h00, ID_VALUE, 1'b1));
+    ring_wait();
+    drain();
+    settle();
+    flag_known(1'b1);
+    status_read(status_word(0, 0, 1'b0));
+    ring(ring_write(STATUS_ADDRESS, FLAG_WORD));
+    status_read(status_word(0, 0, 1'b0));
+    flag_known(1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2277,6 +2566,10 @@ module moire_tb;
     endcase
     settle();
     ring_wait();
+    for (int n = 0; n < FLAG_DELAY + 2 && flag_reads.size() > 0; n++)
+      @(posedge clk);
+    if (flag_reads.size() > 0)
+      error($sformatf("%0d STATUS reads not judged by the flag model", flag_reads.size()));
 
     $display("FIGURE cycles %0d", cycle);
     $display("%0d loads and %0d stores accepted, %0d hits timed, longest hit %0d edges, longest load %0d edges, longest ring access %0d ring cycles",

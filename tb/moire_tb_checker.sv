@@ -105,6 +105,8 @@ module moire_tb_checker
     if (!lsu_rsp_fault && latency <= HIT_LIMIT)
       hit_observed(load.request, load.outcome.line, load.accepted);
 
+    if (!load.request.store)
+      answer_recorded(tag, load.accepted, cycle - 1);
     outstanding.delete(tag);
     tag_busy[tag] = 1'b0;
   endtask
@@ -175,6 +177,39 @@ module moire_tb_checker
                           pending_beats_of[generation], pending_translations_of[generation], generation));
       end else if (cycle == deadline) begin
         error($sformatf("lsu_req_ready still low %0d cycles after the sweep could end", SWEEP_LIMIT));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Replay-queue-full flag
+  // ---------------------------------------------------------------------------
+
+  // The model trails the design by FLAG_DELAY cycles, so that every load that
+  // held a queue slot in the stepped cycle has either been answered or is
+  // still outstanding. Bit 6 of a STATUS read must be a value that the flag
+  // may hold in some cycle between the request and the answer.
+  logic reset_at_edge [FLAG_HISTORY];
+
+  always @(posedge clk) begin
+    int unsigned stepped;
+    int          may;
+    int          sure;
+    logic [1:0]  values;
+    string       allowed;
+
+    reset_at_edge[cycle % FLAG_HISTORY] = core_in_reset;
+    if (cycle > FLAG_DELAY) begin
+      stepped = cycle - FLAG_DELAY;
+      queue_bounds(stepped, may, sure);
+      flag_step(stepped, reset_at_edge[(stepped + 1) % FLAG_HISTORY], may >= REPLAY_DEPTH, sure >= REPLAY_DEPTH);
+      while (flag_reads.size() > 0 && flag_reads[0].last < flag_cycle) begin
+        values  = flag_between(flag_reads[0].first, flag_reads[0].last);
+        allowed = values == FLAG_SET ? "1" : "0";
+        if (!values[flag_reads[0].seen])
+          error($sformatf("STATUS bit 6 read as %0d between cycles %0d and %0d, where FULL_SEEN can only be %s",
+                          flag_reads[0].seen, flag_reads[0].first, flag_reads[0].last, allowed));
+        void'(flag_reads.pop_front());
       end
     end
   end

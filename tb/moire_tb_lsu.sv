@@ -154,9 +154,9 @@ module moire_tb_lsu
       if (trace)
         $display("cycle %0d accept %0s warp %0d register %0d va %h line %h sectors %b", cycle, kind_of(shown),
                  shown.warp, shown.destination, shown.va, outcome.line, shown.sector_mask);
-      if (recording)
-        accept_log.push_back('{shown.store, shown.va, cycle});
       tag     = tag_of(shown);
+      if (recording)
+        accept_log.push_back('{shown.store, shown.va, cycle, tag});
       if (shown.store)
         stores_accepted++;
       else
@@ -169,6 +169,8 @@ module moire_tb_lsu
         measure_count++;
         measure_last = cycle;
       end
+    end else if (recording && core_live()) begin
+      idle_log.push_back('{lsu_req_ready, cycle});
     end
   end
 
@@ -185,6 +187,9 @@ module moire_tb_lsu
       show(1'b0, noise());
     end else if (holding) begin
       show(1'b1, shown);
+    end else if (lsu_gap > 0) begin
+      lsu_gap--;
+      show(1'b0, noise());
     end else if (lsu_queue.size() > 0 && $urandom_range(99) >= lsu_idle_percent) begin
       holding = 1'b1;
       shown   = expand(lsu_queue[0]);

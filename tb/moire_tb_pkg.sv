@@ -21,6 +21,7 @@ package moire_tb_pkg;
   localparam int  RING_RELEASE    = 2;      // the ring listens from the third edge after ring_rst_n rises
   localparam real RING_PERIOD_NS  = 10.0;
   localparam int  TAGS            = 1 << (WARP_W + REG_W);
+  localparam int  FLAG_DELAY      = 16;     // cycles by which the flag model trails the design
 
   // ---------------------------------------------------------------------------
   // Time, errors and resets
@@ -83,6 +84,7 @@ package moire_tb_pkg;
   int unsigned next_tag         = 0;
   pending_t    outstanding      [int unsigned];
   int          lsu_idle_percent = 0;
+  int          lsu_gap          = 0;       // cycles to leave empty before the next request
 
   function automatic int unsigned tag_of(request_t request);
     return {request.warp, request.destination};
@@ -130,6 +132,7 @@ package moire_tb_pkg;
     logic            store;
     logic [VA_W-1:0] va;
     int unsigned     when;
+    int unsigned     tag;
   } accept_record_t;
 
   typedef struct {
@@ -138,14 +141,80 @@ package moire_tb_pkg;
     int unsigned     when;
   } noc_record_t;
 
+  typedef struct {
+    int unsigned     tag;
+    int unsigned     accepted;
+    int unsigned     answered;     // edge that loads the response
+  } answer_record_t;
+
+  // An edge without acceptance, with lsu_req_ready high (a slot that the LSU
+  // leaves empty) or low (a slot claimed by the design)
+  typedef struct {
+    logic            ready;
+    int unsigned     when;
+  } idle_record_t;
+
   logic           recording  = 1'b0;
   accept_record_t accept_log [$];
   noc_record_t    noc_log    [$];
+  answer_record_t answer_log [$];
+  idle_record_t   idle_log   [$];
 
   // A phase asks for the B0 arbiter, and the probe build answers by forcing
   // the arbiter hook of the lookup low. The sign-off bench leaves it alone.
   logic           b0_wanted  = 1'b0;
   logic           b0_forced  = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Replay-queue bounds
+  // ---------------------------------------------------------------------------
+
+  // A load that misses parks at its edge 3 and holds its queue slot until the
+  // edge 3 of the replay that answers it, five edges before its response. A
+  // load answered at edge 8 never parked. The margins allow for a registered
+  // occupancy one or two edges behind the slots.
+  answer_record_t recent_answers [$];
+
+  function automatic void answer_recorded(int unsigned tag, int unsigned accepted, int unsigned answered);
+    recent_answers.push_back('{tag, accepted, answered});
+    if (recording)
+      answer_log.push_back('{tag, accepted, answered});
+  endfunction
+
+  // A core reset empties the queue at the edge after rst_n falls, as a replay
+  // answered five edges later would.
+  function automatic void loads_discarded(int unsigned reset_edge);
+    foreach (outstanding[tag])
+      if (!outstanding[tag].request.store)
+        recent_answers.push_back('{tag, outstanding[tag].accepted, reset_edge + 5});
+  endfunction
+
+  function automatic void queue_bounds(int unsigned c, output int may, output int sure);
+    int unsigned accepted;
+    int unsigned answered;
+
+    may  = 0;
+    sure = 0;
+    foreach (outstanding[tag]) begin
+      if (outstanding[tag].request.store)
+        continue;
+      accepted = outstanding[tag].accepted;
+      if (accepted + 2 <= c)
+        may++;
+      if (accepted + 5 <= c)
+        sure++;
+    end
+    foreach (recent_answers[i]) begin
+      accepted = recent_answers[i].accepted;
+      answered = recent_answers[i].answered;
+      if (answered > accepted + HIT_LIMIT && accepted + 2 <= c && answered >= c + 3)
+        may++;
+      if (accepted + 5 <= c && answered >= c + 8)
+        sure++;
+    end
+    while (recent_answers.size() > 0 && recent_answers[0].answered + 8 < c)
+      void'(recent_answers.pop_front());
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Network-on-chip and L2 TLB settings
@@ -350,6 +419,19 @@ package moire_tb_pkg;
   ring_op_t    ring_queue       [$];
   int unsigned ring_done        = 0;
   int unsigned ring_max_latency = 0;
+
+  localparam logic [5:0] STATUS_ADDRESS = 6'h20;
+
+  // Bit 6 of each STATUS read answered without error, judged once the flag
+  // model has passed the answer
+  typedef struct {
+    int unsigned first;
+    int unsigned last;
+    logic        seen;
+  } flag_read_t;
+
+  flag_read_t  flag_reads     [$];
+  logic        flag_last_seen = 1'b0;
 
   // Only the response and error bits and the read data of a response are specified.
   localparam logic [RING_W-1:0] RING_HEADER = {1'b1, 1'b0, 1'b1, 7'h00, 6'h00, 32'h0};
