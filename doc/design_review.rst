@@ -368,6 +368,21 @@ fix is part of the specification.
        generation, kinds that give no command, and a core reset in
        mid-traffic. The timing is for the next routed runs of the bank, the
        lookup and the top.
+   * - I7
+     - In B0 a lone woken load under a full-rate hit stream missed a
+       one-cycle gap of the LSU at one parity and waited for the next gap
+       (bench run ``wake_burst`` under ``MOIRE_B0``: answered at 6410 against
+       a gap at 6305). The replay queue leaves its last candidate out of the
+       next choice whether it issued or not, so one woken entry is the
+       candidate only every other cycle. With gaps every other cycle at that
+       parity the load would wait until the queue held 18 entries.
+     - High
+     - B0 leaves the last candidate out only when it issued. A0 carries the
+       held-candidate flag and the replay issue as two more hooks, each
+       through a buffer cell, and B0 ANDs them ahead of the buffer. A0's
+       behaviour is unchanged.
+     - ``wake_burst`` and the B0 bench, ``hook-check`` (own check) with a
+       netlist whose issue buffer is removed.
 
 ===============================
 4. Second Review Findings

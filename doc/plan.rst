@@ -816,6 +816,9 @@ Occupancy count             Registered replay-queue occupancy, also STATUS[5:0] 
 Arbiter select              One net, "woken replay wins", buffered after the hook   Gated by the occupancy compare
 Reserved status bit         A read-hold flop for STATUS[6], fed from a tie cell     Driven by the sticky flag
 Status write-one strobe     Decoded write strobe of STATUS, with a kept load        Clears the flag
+Held candidate              Replay candidate's valid register, buffered before it   Gated by the replay issue
+                            leaves the last candidate out of the next choice
+Replay issue                Issue of the replay candidate, through a buffer cell    Gates the held candidate
 ==========================  ======================================================  ===============================
 
 The B0 RTL is the patch ``eco/b0.patch``, which make applies to a copy of
@@ -824,6 +827,11 @@ the RTL (``make b0-rtl``). It changes two things:
 * The arbiter select into the port's ready term is ``hook_replay_wins`` ANDed
   with ``occupancy >= 18`` (three quarters of REPLAY_DEPTH), so a woken
   replay closes the port only with the queue at 18 entries or more.
+* The replay queue leaves the last candidate out of its next choice only
+  when it issued (``hook_candidate_held`` ANDed with ``hook_replay_issue``).
+  In A0 the candidate alternates with an empty cycle, which is harmless
+  while a woken replay closes the port, but in B0 a lone woken load would
+  miss an empty LSU slot of the wrong parity.
 * A flag register ``full_seen`` in the status block is set in any cycle with
   ``occupancy == 24`` and otherwise cleared by the write-one strobe. The
   reserved read-hold flop loads it in place of the tie cell's 0.
@@ -1083,7 +1091,7 @@ Target                      Measures                                            
 ``utilization-report``      Utilization of each level after the scan swap and   A partition that starts more than one point off
                             at the end, of the whole die, every channel         56%, a channel over 10 um, a pin off its planned
                             between partitions, and signal pins by side         side or off the edge, a missing database
-``hook-check``              The four B0 hooks of section 12 in the lookup       A hook net that is missing or not driven as
+``hook-check``              The six B0 hooks of section 12 in the lookup        A hook net that is missing or not driven as
                             database or netlist                                 planned, or that lacks its buffer, tie cell or kept
                                                                                 flop
 ``scan-shift-LEVEL``        A random pattern shifted through every chain of     A chain that breaks in the trace, a bit that

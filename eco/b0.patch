@@ -1,7 +1,3 @@
-# =============================================================================
-# b0.patch : B0 arbitration threshold and sticky queue-full flag
-# =============================================================================
-
 diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
 --- a/rtl/moire_lookup.sv
 +++ b/rtl/moire_lookup.sv
@@ -36,7 +32,23 @@ diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
      .clk                   (clk),
      .rst_n                 (rst_n),
      .access                (access),
-Only in b/rtl: moire_lookup.sv.orig
+diff -ru a/rtl/moire_lookup_replay.sv b/rtl/moire_lookup_replay.sv
+--- a/rtl/moire_lookup_replay.sv
++++ b/rtl/moire_lookup_replay.sv
+@@ -343,8 +343,12 @@
+ 
+   assign hook_candidate_held = candidate_valid_q;
+ 
++  logic candidate_issued;
++
++  assign candidate_issued = hook_candidate_held & hook_replay_issue;
++
+   moire_lookup_buffer u_candidate_held (
+-    .in  (hook_candidate_held),
++    .in  (candidate_issued),
+     .out (candidate_excluded)
+   );
+ 
 diff -ru a/rtl/moire_lookup_status.sv b/rtl/moire_lookup_status.sv
 --- a/rtl/moire_lookup_status.sv
 +++ b/rtl/moire_lookup_status.sv

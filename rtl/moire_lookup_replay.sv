@@ -94,12 +94,19 @@ module moire_lookup_replay
 
   logic [ENTRY_W-1:0]            candidate_entry_q;
   logic                          candidate_valid_q;
+  (* keep *) logic               hook_replay_issue;
   logic [ENTRY_W-1:0]            last_issued;
   logic [DEPTH-1:0]              eligible;
   logic [DEPTH-1:0]              above_last;
   logic [DEPTH-1:0]              eligible_above;
   logic                          pick_valid;
   logic [ENTRY_W-1:0]            pick;
+
+  // issue of the candidate, buffered as a B0 hook
+  moire_lookup_buffer u_replay_issue (
+    .in  (issue),
+    .out (hook_replay_issue)
+  );
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -242,7 +249,7 @@ module moire_lookup_replay
           entry_set[i] <= park_set;
         end
       end else if (entry_valid[i]) begin
-        if (issue && (candidate_entry_q == ENTRY_W'(i))) begin
+        if (hook_replay_issue && (candidate_entry_q == ENTRY_W'(i))) begin
           entry_wait[i] <= REPLAYING;
         end else begin
           case (entry_wait[i])
@@ -329,10 +336,21 @@ module moire_lookup_replay
   // ---------------------------------------------------------------------------
 
   // The candidate of the last cycle is left out, whether it issued or not,
-  // so that the choice does not wait for the arbiter.
+  // so that the choice does not wait for the arbiter. B0 leaves it out only
+  // when it issued, and gates the held candidate with the buffered issue.
+  (* keep *) logic hook_candidate_held;
+  logic            candidate_excluded;
+
+  assign hook_candidate_held = candidate_valid_q;
+
+  moire_lookup_buffer u_candidate_held (
+    .in  (hook_candidate_held),
+    .out (candidate_excluded)
+  );
+
   always_comb begin
     eligible = woken;
-    if (candidate_valid_q) begin
+    if (candidate_excluded) begin
       eligible[candidate_entry_q] = 1'b0;
     end
     for (int i = 0; i < DEPTH; i++) begin
@@ -364,7 +382,7 @@ module moire_lookup_replay
       last_issued       <= '0;
     end else begin
       candidate_valid_q <= pick_valid;
-      if (issue) begin
+      if (hook_replay_issue) begin
         last_issued <= candidate_entry_q;
       end
     end

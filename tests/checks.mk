@@ -159,6 +159,11 @@ check-faults:
 	$(call expect_failure,hook_check_netlist,missing arbiter select: , \
 	  PLATFORM_DIR=$(OWN_PLATFORM) HOOK_INPUT=$(CASES)/hook_check.v $(OWN_OPENROAD) tests/hook_check/hook_check.tcl)
 
+	@sed -f tests/cases/hook_issue_buffer_removed.sed $(BUILD)/moire_lookup/1_synth.v > $(CASES)/hook_issue.v
+	@! cmp -s $(BUILD)/moire_lookup/1_synth.v $(CASES)/hook_issue.v || echo 1 >> $(CASES)/missed
+	$(call expect_failure,hook_check_issue,missing replay issue: , \
+	  PLATFORM_DIR=$(OWN_PLATFORM) HOOK_INPUT=$(CASES)/hook_issue.v $(OWN_OPENROAD) tests/hook_check/hook_check.tcl)
+
 	@$(call fault_input,utilization.odb,moire_lookup,tests/cases/utilization_crowded.tcl,$(BUILD)/moire_lookup/4_scan.odb)
 	$(call expect_failure,utilization_report,UTILIZATION REPORT FAIL: .*moire_lookup starts at, \
 	  mkdir -p $(CASES)/utilization && MOIRE_LOOKUP_START=$(CASES)/utilization.odb PLATFORM_DIR=$(OWN_PLATFORM) \

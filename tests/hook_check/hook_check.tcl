@@ -244,6 +244,47 @@ if {$strobe eq "NULL"} {
 lappend table [list $hook u_status.hook_status_write $note]
 
 # -----------------------------------------------------------------------------
+# Held candidate and replay issue
+# -----------------------------------------------------------------------------
+
+set hook "held candidate"
+set net  [net_named u_replay.hook_candidate_held]
+set note ""
+if {$net eq "NULL"} {
+  miss $hook "net u_replay.hook_candidate_held is missing"
+} elseif {[register_behind $net] eq ""} {
+  miss $hook "net u_replay.hook_candidate_held is not driven from a register"
+} else {
+  set buffers {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[string match u_replay.u_candidate_held.* [$inst getName]] && [string match BUF* [master_of $inst]]} {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $buffers] != 1} {
+    miss $hook "u_replay.hook_candidate_held does not drive the buffer u_replay.u_candidate_held"
+  } else {
+    set note "[[lindex $buffers 0] getName] ([master_of [lindex $buffers 0]])"
+  }
+}
+lappend table [list $hook u_replay.hook_candidate_held $note]
+
+set hook "replay issue"
+set net  [net_named u_replay.hook_replay_issue]
+set note ""
+if {$net eq "NULL"} {
+  miss $hook "net u_replay.hook_replay_issue is missing"
+} elseif {[driver_of $net] eq "" || ![string match u_replay.u_replay_issue.* [[driver_of $net] getName]]} {
+  miss $hook "net u_replay.hook_replay_issue is not driven by the buffer u_replay.u_replay_issue"
+} elseif {![llength [loads_of $net]]} {
+  miss $hook "net u_replay.hook_replay_issue has no load"
+} else {
+  set note "driven by [[driver_of $net] getName], [llength [loads_of $net]] loads"
+}
+lappend table [list $hook u_replay.hook_replay_issue $note]
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 
