@@ -128,9 +128,12 @@ foreach entry $macro_clock_pins {
   $buffer setPlacementStatus PLACED
 
   # A twin far from its leaf hung a long branch on a net of 60 loads, and its
-  # macro clock came 200 ps late (bank run 12, first tree). Such a twin is fed
-  # by a buffer of its own beside the leaf buffer.
-  if {[ord::dbu_to_microns $best_distance] > 40.0} {
+  # macro clock came 200 ps late (bank run 12, first tree). Even 30 um of such
+  # a branch, which scales with no corner, left the macros 127 ps after their
+  # data registers at FF (bank run 12, second tree). A twin more than 15 um
+  # from its leaf is therefore fed by a buffer of its own beside the leaf
+  # buffer.
+  if {[ord::dbu_to_microns $best_distance] > 15.0} {
     set feed     [odb::dbInst_create $block [$best getMaster] macro_clock_feed_$index]
     set feed_net [odb::dbNet_create $block macro_clock_feed_net_$index]
     $feed_net setSigType CLOCK
@@ -235,9 +238,11 @@ estimate_parasitics -placement
 # -----------------------------------------------------------------------------
 
 # The gated entries arrived up to 110 ps before the latest leaves, and scan
-# and data paths from them needed thousands of hold buffers.
+# and data paths from them needed thousands of hold buffers. The macros are
+# left out of the balance, since their inputs need 50 ps of hold, which an
+# early macro clock gives.
 source flow/scripts/leaf_balance.tcl
-balance_leaves
+balance_leaves [::clock_arrival::macros]
 
 detailed_placement
 estimate_parasitics -placement
