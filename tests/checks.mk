@@ -57,6 +57,30 @@ endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call level_checks,$(level))))
 
+# The B0 lookup, in a folder of its own, has the level checks that take a
+# database or a netlist, and the top's four-state run on its final netlist.
+# None of them joins the A0 summary below.
+.PHONY: vt-share-moire_lookup_b0 spare-report-moire_lookup_b0 scan-shift-moire_lookup_b0
+
+vt-share-moire_lookup_b0:
+	$(call check_odb,moire_lookup_b0,tests/vt_share.tcl,VT SHARE)
+
+spare-report-moire_lookup_b0:
+	$(call check_odb,moire_lookup_b0,tests/spare_report.tcl,SPARE REPORT)
+
+scan-shift-moire_lookup_b0:
+	THREADS=$(OWN_THREADS) FINAL=$(FINAL) tests/scan_shift/run.sh moire_lookup_b0
+
+# Icarus 13 does not elaborate the bank's way select (a loop index into an
+# array of packed arrays in moire_bank.sv), so the banks run as their final
+# netlist beside the B0 lookup's.
+B0_XCHECK_NETLISTS := $(BUILD)/moire_bank/8_final.v $(BUILD)/moire_lookup_b0/8_final.v
+
+.PHONY: xcheck-moire_lookup_b0 check-faults-b0
+
+xcheck-moire_lookup_b0:
+	tests/xcheck/run.sh $(BUILD)/b0/rtl moire_lookup_b0 $(B0_XCHECK_NETLISTS)
+
 flat-timing:
 	FINAL=$(FINAL) tests/flat_timing/run.sh
 
@@ -186,3 +210,17 @@ check-faults:
 	  echo "CHECK FAULTS FAIL: $$(wc -l < $(CASES)/missed) bad inputs not made or not detected"; exit 1; \
 	fi
 	@echo "CHECK FAULTS PASS: every check fails on its bad input"
+
+# The four-state run on a copy of the B0 lookup netlist whose reset input
+# buffer is tied high, so that no register of the lookup is ever reset.
+check-faults-b0: CASES := $(BUILD)/checks/cases_b0
+check-faults-b0:
+	@rm -rf $(CASES) && mkdir -p $(CASES)
+	@sed -f tests/cases/xcheck_b0_reset.sed $(BUILD)/moire_lookup_b0/8_final.v > $(CASES)/xcheck_b0.v
+	@! cmp -s $(BUILD)/moire_lookup_b0/8_final.v $(CASES)/xcheck_b0.v || echo 1 >> $(CASES)/missed
+	$(call expect_failure,xcheck_b0,XCHECK FAIL: .*unknown control outputs, \
+	  tests/xcheck/run.sh $(BUILD)/b0/rtl moire_lookup_b0_unreset $(BUILD)/moire_bank/8_final.v $(CASES)/xcheck_b0.v)
+	@if [ -s $(CASES)/missed ]; then \
+	  echo "CHECK FAULTS FAIL: the B0 bad input was not made or not detected"; exit 1; \
+	fi
+	@echo "CHECK FAULTS PASS: the B0 four-state run fails on its bad input"

@@ -8,6 +8,10 @@ set block  [ord::get_db_block]
 set level  [$block getName]
 set output $env(OUTPUT_DIR)
 
+# A stepping builds in a folder of its own name, so the files below are
+# named by the block.
+puts "Block $level"
+
 # A final netlist is simulated as it is.
 if {$env(NETLIST) eq ""} {
   write_verilog $output/$level.v

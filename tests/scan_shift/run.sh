@@ -49,7 +49,7 @@ levels=$level
 
 # A level that has its final netlist is simulated on it, with the chain table
 # from its final database. FINAL=1 makes that netlist a must.
-declare -A databases netlists
+declare -A databases netlists physical
 for part in $levels; do
   dir=$(level_dir "$part")
   if [ "$part" = "$level" ] && [ -n "$database" ]; then
@@ -71,7 +71,9 @@ for part in $levels; do
     tests/scan_shift/netlist.tcl > "$work/$part.netlist.log" 2>&1 \
     || { tail -5 "$work/$part.netlist.log"; fail "netlist of $part not written"; }
   echo "Netlist of $part: ${netlists[$part]:-written from the database}"
-  netlists[$part]=${netlists[$part]:-$work/$part.v}
+  block=$(sed -n 's/^Block //p' "$work/$part.netlist.log")
+  netlists[$part]=${netlists[$part]:-$work/$block.v}
+  physical[$part]=$work/$block.physical.v
   grep "^Chain" "$work/$part.netlist.log"
 done
 
@@ -97,7 +99,7 @@ fi
 # Simulation
 # -----------------------------------------------------------------------------
 
-sources=$(for part in $levels; do echo "${netlists[$part]} $work/$part.physical.v"; done)
+sources=$(for part in $levels; do echo "${netlists[$part]} ${physical[$part]}"; done)
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
   --top-module scan_shift_tb --Mdir "$work/obj" -j "$jobs" -I"$work" \
