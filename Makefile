@@ -49,7 +49,7 @@ define signoff_levels
 	@for level in $(1); do echo "$$level: $$(tail -1 $(BUILD)/own/signoff_$$level.log)"; done
 endef
 
-signoff: gds-bank gds-lookup gds-top gds-lookup-b0 views-lookup-b0 gds-top-b0
+signoff: gds-bank gds-lookup gds-top b0-synth-lookup gds-lookup-b0 views-lookup-b0 gds-top-b0
 	@mkdir -p $(BUILD)/own && rm -f $(BUILD)/own/signoff_failed
 	$(call signoff_levels,$(SIGNOFF_PARTITIONS))
 	$(call signoff_levels,$(SIGNOFF_TOPS))

@@ -96,13 +96,19 @@ proc port_behind {net} {
 foreach bit {0 1 2 3 4 5} {
   set occupancy$bit [hook_net u_replay.hook_occupancy\[$bit\]]
 }
-set replay_wins  [hook_net hook_replay_wins]
-set status_tie   [hook_net u_status.hook_status_tie]
-set status_clear [hook_net u_status.hook_status_write_buffered]
+set replay_wins    [hook_net hook_replay_wins]
+set candidate_held [hook_net u_replay.hook_candidate_held]
+set replay_issue   [hook_net u_replay.hook_replay_issue]
+set status_tie     [hook_net u_status.hook_status_tie]
+set status_clear   [hook_net u_status.hook_status_write_buffered]
 
 set arbiter_buffer [loads_of $replay_wins]
 if {[llength $arbiter_buffer] != 1} {
   error "hook_replay_wins drives [llength $arbiter_buffer] pins, not the arbiter buffer alone"
+}
+set candidate_buffer [loads_of $candidate_held]
+if {[llength $candidate_buffer] != 1} {
+  error "u_replay.hook_candidate_held drives [llength $candidate_buffer] pins, not its buffer alone"
 }
 set tie_loads [loads_of $status_tie]
 if {![llength $tie_loads]} {
@@ -125,6 +131,7 @@ set status_clock [port_behind [[$reserved_flop findITerm CLK] getNet]]
 set arbiter_point [centre_of [list [[lindex $arbiter_buffer 0] getInst]]]
 set compare_point [centre_of [lmap bit {0 1 2 3 4 5} {[driver_of [set occupancy$bit]] getInst}]]
 set status_point  [centre_of [list $reserved_flop]]
+set candidate_point    [centre_of [list [[lindex $candidate_buffer 0] getInst]]]
 
 # -----------------------------------------------------------------------------
 # Free spares
@@ -235,6 +242,12 @@ spare_gate arbiter INVx2   $arbiter_point [list A $occupancy5 Y $not_bit5]
 spare_gate arbiter NAND2x1 $arbiter_point [list A $not_bit5 B $not_upper Y $queue_high]
 spare_gate arbiter AND2x2  $arbiter_point [list A $replay_wins B $queue_high Y $wins_gated]
 reconnect [lindex $arbiter_buffer 0] $wins_gated
+
+# Held candidate, left out of the next choice only when it issued
+set candidate_issued [new_net candidate_issued]
+
+spare_gate arbiter AND2x2 $candidate_point [list A $candidate_held B $replay_issue Y $candidate_issued]
+reconnect [lindex $candidate_buffer 0] $candidate_issued
 
 # Full compare, occupancy == 24
 set bits_5_2      [new_net queue_full_bits_5_2]
