@@ -106,9 +106,16 @@ set arbiter_buffer [loads_of $replay_wins]
 if {[llength $arbiter_buffer] != 1} {
   error "hook_replay_wins drives [llength $arbiter_buffer] pins, not the arbiter buffer alone"
 }
-set candidate_buffer [loads_of $candidate_held]
+# The held flag also leaves as the candidate's valid, so only the buffer's
+# input moves.
+set candidate_buffer {}
+foreach iterm [loads_of $candidate_held] {
+  if {[string match u_replay.u_candidate_held.* [[$iterm getInst] getName]]} {
+    lappend candidate_buffer $iterm
+  }
+}
 if {[llength $candidate_buffer] != 1} {
-  error "u_replay.hook_candidate_held drives [llength $candidate_buffer] pins, not its buffer alone"
+  error "u_replay.hook_candidate_held drives no buffer u_replay.u_candidate_held"
 }
 set tie_loads [loads_of $status_tie]
 if {![llength $tie_loads]} {
