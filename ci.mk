@@ -3,7 +3,7 @@
 # =============================================================================
 
 CI_BUILD  := $(BUILD)/ci
-CI_LEVELS := moire_bank moire_lookup moire_l1d
+CI_LEVELS := moire_bank moire_lookup moire_l1d moire_lookup_b0
 
 # Checks of the sources at every level, mutants included, and coverage since
 # the RTL freeze.
@@ -21,9 +21,10 @@ test: test-sources test-flow test-early test-floorplan
 # Sources: lock, design and testbench
 # -----------------------------------------------------------------------------
 
-# The three levels run side by side, four cores each, with the probe build of
-# the testbench beside them, and each log is shown once all have ended.
-test-sources:
+# The three levels and the B0 lookup run side by side, four cores each, with
+# the probe build of the testbench beside them, and each log is shown once all
+# have ended.
+test-sources: b0-rtl
 	@mkdir -p $(CI_BUILD)/sources
 	@for level in $(CI_LEVELS); do \
 	  signoff run signoff/$$level.toml --only $(CI_SOURCE_CHECKS) -j 4 --out $(CI_BUILD)/sources/$$level \
