@@ -199,3 +199,41 @@ the level's name as its module and constraint names and have no B0 target.
 The hook check describes A0, whose tie cell the B0 flag replaces, so it was
 not run on B0. No row was recorded in ``runs/signoff.csv``, so the sign-off's
 record check fails until a recorded run is committed.
+
+8. Run 2 on Lookup Run 11
+=========================
+
+B0 ECO run 2 starts from lookup run 11 (after its ECO stage), the A0
+lookup of record now. B0 has a third change since run 1: the B0 bench
+found that a lone woken load missed a one-cycle LSU gap of one parity
+(design review I7), so the replay queue leaves its last candidate out of the
+next choice only when it issued, one spare AND of the two new A0 hooks. The
+B0 bench (``MOIRE_B0``) now checks every B0 rule. The ECO's own lines::
+
+    Change arbiter: 6 cells
+    Change flag: 10 cells
+    Nets touched: 34, wires removed from 19
+    Detailed route violations after the B0 ECO: 0
+    B0 ECO wall time 566 s
+    final SS setup wns   -184.0 tns    -5084.6 hold wns      6.3
+    final FF setup wns    123.5 tns        0.0 hold wns    -23.2
+
+``signoff run signoff/moire_lookup_b0.toml -j 3 --record`` ended in FAIL on
+``slack`` and ``electrical`` alone. Equivalence with the B0 synthesis and
+with the B0 RTL, the bench (16 of 16), coverage, mutants, the gate-level
+runs, frozen (no cell added, removed, resized or moved, 34 nets rerouted),
+crossings, LVS, DRC and IR drop (1.07%) pass::
+
+    fail setup/func/SS: -0.18395 ns, write_slot to u_replay...u_payload.u_macro/raddr_in[3]; 43 of 8687 endpoints
+    fail hold/func/FF: -0.023776 ns, req_partial to accept_blocks; 34 of 8686 endpoints
+    fail slew/func/FF: 5 pins over; worst _36389_/B 0.3209 ns (at most 0.32)
+
+The hold and slew items are A0's (lookup run 11, within 1 ps). The setup
+miss is the third change. The replay issue (about 400 ps of logic from
+``write_slot``) now gates the candidate choice, whose pick drives the
+payload macros' read address in the same cycle (about 430 ps more), so the
+path is twice as long as either half. The A0 hooks cannot shorten it, since
+the issue is only known in the cycle of the pick. It stays open in
+``signoff/pending``: a B0 that meets timing here needs the exclusion from a
+registered term, which the A0 netlist does not carry.
+

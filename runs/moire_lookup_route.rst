@@ -293,11 +293,66 @@ report. The first whole run also failed ``sdc``, because the sign-off
 configuration still held the old budgets; with the derived ones in it an
 ``--only sdc`` run passed.
 
-9. Not Checked
-==============
+9. Not Checked (Run 10)
+=======================
 
 The hold misses on ``req_partial`` and the L2 TLB response were not traced
 into the top, where their minimum arrival is set. The ECO's setup repair was
 sizing only, so the ``l2tlb_req_ready`` path, which is mostly wire, was left
 as it was. The views' derated model misses the derates of the FF SIMPLE
 cells' arcs that the timer could not find (STA-0191).
+
+10. Run 11: Write Source Ports and Two More B0 Hooks
+====================================================
+
+Run 11 is a new synthesis. The lookup sends each slot's write source a cycle
+ahead from its edge-2 registers (``lk_source_store_slot``,
+``lk_source_fill_slot``, ``lk_source_fill``, design review I6), and it
+carries two more B0 hooks, the held replay candidate and the replay issue,
+each through a buffer cell (design review I7). The spare groups also cover
+every free point of the core on a 5 um grid and every pin, which left the
+lookup's 45 groups as they were. Every stage ran on six threads, the
+detailed route on twelve, and the ECO stage closed it::
+
+    cts       SS setup wns    -27.7 tns     -141.7 hold wns    -43.9
+    repaired2 SS setup wns      0.1 tns        0.0 hold wns      9.9
+    repaired2 FF setup wns    121.9 tns        0.0 hold wns    -25.6
+    routed    SS setup wns     -9.3 tns      -49.4 hold wns      6.8
+    final     SS setup wns     -1.3 tns       -2.2 hold wns      6.5
+    final     FF setup wns    123.5 tns        0.0 hold wns    -23.2
+
+The whole sign-off run (``signoff run signoff/moire_lookup.toml -j 3``)
+ends in FAIL on ``electrical`` and ``record`` and OPEN on ``slack``::
+
+    fail setup/func/SS: -0.000818 ns, l2tlb_req_ready to u_xlat.l2tlb_req_vpn[22]; 2 of 8686 endpoints
+    fail hold/func/FF: -0.022944 ns, req_partial to accept_blocks; 34 of 8685 endpoints
+    fail hold/shift/FF: -0.012863 ns, rst_n to lk_source_fill_slot; 13 of 8685 endpoints
+    fail slew/func/FF: 5 pins over; worst _36389_/B 0.3209 ns (at most 0.32)
+
+The figures of the run table moved by more than 2%, so ``record`` fails
+until a run with ``--record`` renews them.
+
+=====================  ====================  ====================
+Figure                 Run 10                Run 11
+=====================  ====================  ====================
+Setup (SS)             -45.5 ps              -0.8 ps
+Hold (FF, func)        -27.8 ps              -22.9 ps
+Hold (FF, shift)       -4.6 ps               -12.9 ps
+Slew pins              0                     5 at FF, 0.9 ps over
+Static drop            1.07%                 1.07%
+Clock slew             46.5 ps               44.5 ps
+Spare share, final     2.31%                 2.28%, farthest cell 10.8 um
+Route markers          0                     0
+=====================  ====================  ====================
+
+The setup miss on ``l2tlb_req_ready`` fell from 45.5 to 0.8 ps with the
+synthesis of this run, and ``req_partial`` still misses hold at FF for the
+reason of section 8. The five slew pins lie 0.9 ps over the 320 ps limit
+at FF only.
+
+11. Not Checked
+===============
+
+Run 11's shift-mode hold misses (``rst_n`` and ``fill_id`` into their
+registers) were not traced. The ECO stage did not repair the five FF slew
+pins, because its repair reads SS for slew.

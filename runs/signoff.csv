@@ -49,3 +49,20 @@ moire_lookup,setup_slack_ns,-0.045544
 moire_lookup,synth_cells,21938
 moire_lookup,timed_endpoints,18112
 moire_lookup,wire_length_um,211483
+moire_lookup_b0,bench_cycles,3988
+moire_lookup_b0,bench_lines_per_kcycle,1000
+moire_lookup_b0,bench_load_hit_latency,8
+moire_lookup_b0,bench_store_lines_per_kcycle,897
+moire_lookup_b0,cell_area_um2,3723.73
+moire_lookup_b0,core_area_um2,10989.2
+moire_lookup_b0,die_area_um2,11584.3
+moire_lookup_b0,excepted_endpoints,76
+moire_lookup_b0,exceptions,22
+moire_lookup_b0,hold_slack_ns,-0.023776
+moire_lookup_b0,max_delays_ns,1
+moire_lookup_b0,period_ns,1.111
+moire_lookup_b0,power_mw,93.5844
+moire_lookup_b0,setup_slack_ns,-0.183951
+moire_lookup_b0,synth_cells,21724
+moire_lookup_b0,timed_endpoints,18118
+moire_lookup_b0,wire_length_um,216539
