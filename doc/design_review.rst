@@ -380,7 +380,9 @@ fix is part of the specification.
      - B0 leaves the last candidate out only when it issued. A0 carries the
        held-candidate flag and the replay issue as two more hooks, each
        through a buffer cell, and B0 ANDs them ahead of the buffer. A0's
-       behaviour is unchanged.
+       behaviour is unchanged. The issue then reaches the payload macros'
+       read address through the candidate choice in one cycle, and B0 ECO
+       run 2 misses setup there by 184 ps, which stays open.
      - ``wake_burst`` and the B0 bench, ``hook-check`` (own check) with a
        netlist whose issue buffer is removed.
 

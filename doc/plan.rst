@@ -845,40 +845,41 @@ equivalence and crossings, long before A0 is signed off.
 12.1 Spare Cells Used
 ---------------------
 
-The ECO (``make eco-lookup-b0``) rewires spares of lookup run 10 after its
+The ECO (``make eco-lookup-b0``) rewires spares of lookup run 11 after its
 ECO stage. Each gate is the nearest free spare of its kind to the hook that it
-serves: the arbiter buffer for the threshold, the drivers of the occupancy
-count for the full compare, and the reserved read-hold flop for the flag. The
-flag's flop is the nearest free spare that is clocked from the ``clk`` port
-through buffers alone, which is one on the read-hold flop's own leaf
-(``clknet_leaf_27_clk_regs``). Its scan input and output keep their nets, so
-it keeps its place in scan chain 1. Its reset is taken from the nearest net of
+serves: the arbiter buffer for the threshold, the held candidate's buffer for
+the candidate gate, the drivers of the occupancy count for the full compare,
+and the reserved read-hold flop for the flag. The flag's flop is the nearest
+free spare that is clocked from the ``clk`` port through buffers alone, on a
+leaf of working registers. Its scan input and output keep their nets, so it
+keeps its place in its scan chain. Its reset is taken from the nearest net of
 the ``rst_n`` buffer tree. The flop stores the flag true, and QN is its
 complement.
 
-The arbiter change takes 5 gates, and the flag takes 9 gates and one flop (B0
-ECO run 1). The cells are listed below, each at the lower left corner of its
-placement.
+The arbiter and candidate changes take 6 gates, and the flag takes 9 gates
+and one flop (B0 ECO run 2). The cells are listed below, each at the lower
+left corner of its placement.
 
-=======  ======================  ===================  ================  =================================================
-Change   Instance                Cell                 Location (um)     Output
-=======  ======================  ===================  ================  =================================================
-Arbiter  spare18_or2x2           OR2x2_ASAP7_75t_R    28.026, 52.920    occupancy[3] OR occupancy[2]
-Arbiter  spare18_aoi22x1         AOI22x1_ASAP7_75t_R  26.622, 53.190    NOT (occupancy[4] AND any of occupancy[3:1])
-Arbiter  spare18_invx2           INVx2_ASAP7_75t_R    26.406, 53.190    NOT occupancy[5]
-Arbiter  spare18_nand2x1         NAND2x1_ASAP7_75t_R  25.758, 53.190    ``queue_high``, occupancy of 18 or more
-Arbiter  spare18_and2x2          AND2x2_ASAP7_75t_R   27.702, 52.920    ``replay_wins_gated``, into the buffer u_replay_wins
-Flag     spare20_or2x2           OR2x2_ASAP7_75t_R    28.080, 82.350    occupancy[5] OR occupancy[2]
-Flag     spare19_or2x2           OR2x2_ASAP7_75t_R    27.756, 68.850    occupancy[1] OR occupancy[0]
-Flag     spare20_nor2x1          NOR2x1_ASAP7_75t_R   26.136, 82.620    occupancy[5], [2], [1] and [0] all 0
-Flag     spare20_and2x2          AND2x2_ASAP7_75t_R   27.756, 82.890    occupancy[4] AND occupancy[3]
-Flag     spare19_and2x2          AND2x2_ASAP7_75t_R   27.432, 68.850    ``queue_full``, occupancy of exactly 24
-Flag     spare14_nor2x1          NOR2x1_ASAP7_75t_R   12.960, 222.210   ``full_seen`` AND NOT the write-one strobe
-Flag     spare14_or2x2           OR2x2_ASAP7_75t_R    14.904, 221.940   ``queue_full`` OR the kept flag
-Flag     spare14_and2x2          AND2x2_ASAP7_75t_R   14.580, 221.940   ``rst_n`` AND the above, into the flop's D
-Flag     spare14_flop0_core_clk  SDFHx1_ASAP7_75t_L   16.578, 222.210   NOT ``full_seen`` on QN
-Flag     spare14_invx2           INVx2_ASAP7_75t_R    13.284, 221.940   ``full_seen``, into the read-hold flop for the tie
-=======  ======================  ===================  ================  =================================================
+=========  ======================  ===================  ================  =================================================
+Change     Instance                Cell                 Location (um)     Output
+=========  ======================  ===================  ================  =================================================
+Arbiter    spare18_or2x2           OR2x2_ASAP7_75t_R    28.404, 53.460    occupancy[3] OR occupancy[2]
+Arbiter    spare18_aoi22x1         AOI22x1_ASAP7_75t_R  27.000, 53.460    NOT (occupancy[4] AND any of occupancy[3:1])
+Arbiter    spare18_invx2           INVx2_ASAP7_75t_R    26.784, 53.460    NOT occupancy[5]
+Arbiter    spare18_nand2x1         NAND2x1_ASAP7_75t_R  26.136, 53.190    ``queue_high``, occupancy of 18 or more
+Arbiter    spare18_and2x2          AND2x2_ASAP7_75t_R   28.080, 53.460    ``replay_wins_gated``, into the buffer u_replay_wins
+Candidate  spare3_and2x2           AND2x2_ASAP7_75t_R   12.150, 52.920    held candidate AND replay issue, into u_candidate_held
+Flag       spare20_or2x2           OR2x2_ASAP7_75t_R    27.648, 83.430    occupancy[5] OR occupancy[2]
+Flag       spare19_or2x2           OR2x2_ASAP7_75t_R    27.864, 68.580    occupancy[1] OR occupancy[0]
+Flag       spare20_nor2x1          NOR2x1_ASAP7_75t_R   25.488, 83.160    occupancy[5], [2], [1] and [0] all 0
+Flag       spare20_and2x2          AND2x2_ASAP7_75t_R   27.378, 83.160    occupancy[4] AND occupancy[3]
+Flag       spare19_and2x2          AND2x2_ASAP7_75t_R   27.540, 68.580    ``queue_full``, occupancy of exactly 24
+Flag       spare29_nor2x1          NOR2x1_ASAP7_75t_R   24.840, 217.890   ``full_seen`` AND NOT the write-one strobe
+Flag       spare29_or2x2           OR2x2_ASAP7_75t_R    26.784, 217.890   ``queue_full`` OR the kept flag
+Flag       spare29_and2x2          AND2x2_ASAP7_75t_R   26.460, 217.890   ``rst_n`` AND the above, into the flop's D
+Flag       spare14_flop1_core_clk  SDFHx1_ASAP7_75t_L   16.578, 216.540   NOT ``full_seen`` on QN
+Flag       spare29_invx2           INVx2_ASAP7_75t_R    25.164, 217.890   ``full_seen``, into the read-hold flop for the tie
+=========  ======================  ===================  ================  =================================================
 
 12.2 Layer XOR
 --------------
