@@ -584,8 +584,8 @@ groups), against the 25 um limit, so the spare report fails on reach. The cross-
 in the bank's macros. What limits the bank now is the write source select
 across its width and the hold repair that global route cannot finish.
 
-13. Not Checked
-===============
+13. Not Checked (Run 11)
+========================
 
 Run 11's clock tree was not traced further than section 12 states: why a
 working leaf spans 100 um with 30 um clusters, and why the write-through
@@ -593,3 +593,68 @@ entries arrive 183 ps after the mean, are open. The ECO's rerouted nets
 were not compared with their estimates net by net beyond the worst path.
 The port budgets' output minimums were not derived (they stay at zero).
 Views and flat timing were compared on run 21's databases only.
+
+14. Run 12: Write Source a Cycle Ahead
+======================================
+
+Run 12 is a new synthesis with the write source registered at edge 3 from
+the lookup's edge-2 registers (design review I6), the way select written out
+for Icarus, and spare groups that cover every free point of the core on a
+5 um grid and every pin (73 groups, 3.01% at placement, farthest cell
+20.7 um). It ran on six threads, the detailed route on twelve. Three first
+attempts were stopped, each at its tree or global route:
+
+* With the main clock's spare flops moved next to the bank's few ungated
+  registers, the macro clock twins hung 60 to 116 um from their leaf and the
+  macros came 130 to 200 ps after their data registers at FF (tree hold
+  -185.1 ps, setup -117.0 ps after the hold repair). The flops went back into
+  every group.
+* With the flops back, the tree met timing (setup +4.9 ps, hold +11.0 and
+  +1.4 ps), but the second repair round at global route left -194.5 ps on
+  ``wt_data`` through a 287 ps wire, and the routing stage stopped at its
+  -200 ps floor (-220.0 ps after its own global route).
+* A twin more than 15 um from its leaf then got a feed buffer, and the leaf
+  balance left the macros out.
+
+The fourth went through::
+
+    cts       SS setup wns      5.0 tns        0.0 hold wns     10.1
+    groute    SS setup wns    -59.2 tns    -2383.9 hold wns   -105.1
+    groute    FF setup wns    199.4 tns        0.0 hold wns   -167.1
+    repaired2 SS setup wns    -49.4 tns     -247.6 hold wns    -19.4
+    repaired2 FF setup wns    165.4 tns        0.0 hold wns    -35.8
+    final     SS setup wns    -55.5 tns     -399.3 hold wns     -4.8
+    final     FF setup wns    169.7 tns        0.0 hold wns    -23.7
+
+The lookup's slot select is gone from the worst paths. The worst setup path
+is ``fill_slot`` into a fill-buffer clock gate (-55.5 ps), and the worst
+hold is a scan path between two write-through entries (-23.7 ps at FF). Global
+route inserted 1,234 and 252 hold buffers, against 131 and 92 on run 11, and
+the detailed route ended after its last iteration with 1,148 markers, all in
+one 20 um tile at the south-east corner (x 240 to 260 um, y 0 to 20 um)::
+
+    561 Lef58EolKeepOut   225 Short   123 Lef58SpacingEndOfLine
+    107 Metal Spacing     107 Lef58CutSpacingTable   14 Cut Short
+
+The pin placer put the ``lk_`` pins, ``clk`` and ``bank_index`` at the low
+end of the lookup-side edge this time, beside the last 60 ``lane_data`` pins of
+the south edge, so the command stage (166 registers) and its buffers crowd
+that corner: 3,310 cells in the tile, 871 of them fillers. The next run
+holds the ``lk_`` pins to the middle of the edge.
+
+=====================  ====================  ====================
+Figure                 Run 11                Run 12
+=====================  ====================  ====================
+Setup (SS), final      -115.3 ps             -55.5 ps
+Hold (FF), final       -54.5 ps              -23.7 ps
+Hold buffers, groute   223                   1,486
+Router markers         0                     1,148 (one tile)
+Spare share, placed    2.5%                  3.01%
+=====================  ====================  ====================
+
+15. Not Checked (Run 12)
+========================
+
+Why global route saw four times more hold violations than the tree stage
+(FF -167.1 ps against +0.0 ps) was not traced beyond the macro clocks. The
+corner's markers were not rerouted by an ECO round.
