@@ -111,18 +111,23 @@ set grid_low_x  [expr {[ord::dbu_to_microns [$core_box xMin]] + $grid_pitch / 2}
 set grid_low_y  [expr {[ord::dbu_to_microns [$core_box yMin]] + $grid_pitch / 2}]
 set grid_high_x [ord::dbu_to_microns [$core_box xMax]]
 set grid_high_y [ord::dbu_to_microns [$core_box yMax]]
-for {set x $grid_low_x} {$x < $grid_high_x} {set x [expr {$x + $grid_pitch}]} {
-  for {set y $grid_low_y} {$y < $grid_high_y} {set y [expr {$y + $grid_pitch}]} {
-    set free 1
-    foreach box $blocked {
-      lassign $box low_x low_y high_x high_y
-      if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
-        set free 0
-        break
+if {![info exists spare_grid]} {
+  set spare_grid 1
+}
+if {$spare_grid} {
+  for {set x $grid_low_x} {$x < $grid_high_x} {set x [expr {$x + $grid_pitch}]} {
+    for {set y $grid_low_y} {$y < $grid_high_y} {set y [expr {$y + $grid_pitch}]} {
+      set free 1
+      foreach box $blocked {
+        lassign $box low_x low_y high_x high_y
+        if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
+          set free 0
+          break
+        }
       }
-    }
-    if {$free} {
-      lappend free_points [list $x $y]
+      if {$free} {
+        lappend free_points [list $x $y]
+      }
     }
   }
 }

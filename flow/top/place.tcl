@@ -243,7 +243,12 @@ puts "lk_ bits split by column: $split"
 
 # The top's cell area grows by half after this stage, with its clock chains
 # and hold buffers, and 2.5% here left 1.68% of the final area (top run 22).
+# Groups over the free grid put spare flops into the channels between the
+# partitions, whose leaves then ran out of the strips, and global route read
+# hold at -381 ps (top run 23, first attempt), so the top covers its cells
+# only.
 set spare_share 0.04
+set spare_grid  0
 source flow/scripts/spares.tcl
 
 # -----------------------------------------------------------------------------
