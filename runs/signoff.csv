@@ -3,18 +3,18 @@ moire_bank,bench_cycles,3993
 moire_bank,bench_lines_per_kcycle,1000
 moire_bank,bench_load_hit_latency,8
 moire_bank,bench_store_lines_per_kcycle,897
-moire_bank,cell_area_um2,5480.74
+moire_bank,cell_area_um2,5631.96
 moire_bank,core_area_um2,27417.8
 moire_bank,die_area_um2,28209.7
 moire_bank,excepted_endpoints,0
 moire_bank,exceptions,2
-moire_bank,hold_slack_ns,-0.054491
+moire_bank,hold_slack_ns,-0.049427
 moire_bank,period_ns,1.111
-moire_bank,power_mw,73.5483
-moire_bank,setup_slack_ns,-0.114541
-moire_bank,synth_cells,31361
-moire_bank,timed_endpoints,29568
-moire_bank,wire_length_um,486613
+moire_bank,power_mw,73.9861
+moire_bank,setup_slack_ns,-0.062162
+moire_bank,synth_cells,31331
+moire_bank,timed_endpoints,29592
+moire_bank,wire_length_um,498847
 moire_l1d,bench_cycles,3993
 moire_l1d,bench_lines_per_kcycle,1000
 moire_l1d,bench_load_hit_latency,8
@@ -36,19 +36,19 @@ moire_lookup,bench_cycles,3993
 moire_lookup,bench_lines_per_kcycle,1000
 moire_lookup,bench_load_hit_latency,8
 moire_lookup,bench_store_lines_per_kcycle,897
-moire_lookup,cell_area_um2,3674.55
+moire_lookup,cell_area_um2,3723.73
 moire_lookup,core_area_um2,10989.2
 moire_lookup,die_area_um2,11584.3
 moire_lookup,excepted_endpoints,72
 moire_lookup,exceptions,22
-moire_lookup,hold_slack_ns,-0.02777
+moire_lookup,hold_slack_ns,-0.022944
 moire_lookup,max_delays_ns,1
 moire_lookup,period_ns,1.111
-moire_lookup,power_mw,93.586
-moire_lookup,setup_slack_ns,-0.045544
-moire_lookup,synth_cells,21938
-moire_lookup,timed_endpoints,18112
-moire_lookup,wire_length_um,211483
+moire_lookup,power_mw,93.6937
+moire_lookup,setup_slack_ns,-0.000818
+moire_lookup,synth_cells,21900
+moire_lookup,timed_endpoints,18116
+moire_lookup,wire_length_um,216101
 moire_lookup_b0,bench_cycles,3988
 moire_lookup_b0,bench_lines_per_kcycle,1000
 moire_lookup_b0,bench_load_hit_latency,8
