@@ -13,7 +13,11 @@ design in the Moire-L1D Specification. This document gives what placing,
 powering, clocking and testing the top needs beyond them. The A0 figures are
 those of bank run 11, lookup run 10 after its ECO stage and top run 22, each
 named where it is used. None of the levels is signed off, and the misses that
-bear on integration are listed with the sections they concern.
+bear on integration are listed with the sections they concern. Bank run 12,
+lookup run 11 and top run 23 followed, with the write source on the
+``lk_source_`` ports in place of ``lk_store_slot`` (design review I6). Their
+figures are in the run records, and the figures below were not read again on
+them.
 
 ===============================
 1. Deliverables

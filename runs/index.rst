@@ -43,6 +43,10 @@ moire_bank     11a  groute       -164.9     -13,447    -66.7     0              
 moire_bank     11   cts          +0.1       0          +5.8      n/a              n/a    260.55 x 108.27
 moire_bank     11   groute       -136.2     -8,976     -48.6     0                n/a    260.55 x 108.27
 moire_bank     11   final        -115.3     -5,974     -54.5     0                0      260.55 x 108.27
+moire_bank     12b  groute       -194.5     -814       -80.5     0                n/a    260.55 x 108.27
+moire_bank     12   cts          +5.0       0          +0.0      n/a              n/a    260.55 x 108.27
+moire_bank     12   groute       -49.4      -248       -35.8     0                n/a    260.55 x 108.27
+moire_bank     12   final        -55.5      -399       -23.7     0                1,148  260.55 x 108.27
 moire_lookup   1    placed       -87.7      -2,523     +22.3     0.10             n/a    see record
 moire_lookup   2    placed       -161.1     -347       +12.4     0.10             n/a    see record
 moire_lookup   3    placed       -159.6     -258       +12.3     0.10             n/a    see record
@@ -58,6 +62,9 @@ moire_lookup   9    final        -35.1      -883       -0.2      0              
 moire_lookup   10   cts          -38.9      -751       -42.8     n/a              n/a    51.03 x 226.53
 moire_lookup   10   groute       -24.8      -179       -32.6     0                n/a    51.03 x 226.53
 moire_lookup   10   final        -44.5      -955       -28.0     0                1      51.03 x 226.53
+moire_lookup   11   cts          -27.7      -142       -52.6     n/a              n/a    51.138 x 226.53
+moire_lookup   11   groute       +0.1       0          -25.6     0                n/a    51.138 x 226.53
+moire_lookup   11   final        -1.3       -2         -23.2     0                0      51.138 x 226.53
 moire_l1d      1    placed       n/a        n/a        n/a       20,000           n/a    594.54 x 297.27
 moire_l1d      2    placed       -710.5     -11,613    +12.3     20,000           n/a    591.84 x 295.92
 moire_l1d      3    placed       -476.3     -5,788     +12.2     20,000           n/a    591.84 x 295.92
@@ -91,6 +98,11 @@ moire_l1d      21   final        -109.5     -6,495     -10.0     0              
 moire_l1d      22   cts          -83.6      -1,744     -10.8     n/a              n/a    591.84 x 295.92
 moire_l1d      22   groute       -77.1      -2,542     -1.9      0                n/a    591.84 x 295.92
 moire_l1d      22   final        -150.5     -7,819     -50.4     0                0      591.84 x 295.92
+moire_l1d      23a  cts          -31.8      -899       -1.5      n/a              n/a    591.84 x 295.92
+moire_l1d      23a  groute       -159.5     -25,250    -350.8    0                n/a    591.84 x 295.92
+moire_l1d      23   cts          -65.4      -2,126     -14.4     n/a              n/a    591.84 x 295.92
+moire_l1d      23   groute       -90.7      -5,391     -17.0     0                n/a    591.84 x 295.92
+moire_l1d      23   final        -119.0     -7,508     -25.4     0                0      591.84 x 295.92
 =============  ===  ===========  =========  =========  ========  ===============  =====  ===================
 
 n/r: not reported in that run. n/a: not applicable at that stage.

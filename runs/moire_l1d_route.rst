@@ -403,10 +403,69 @@ slew misses are still the copied clock gates' scan enables, routed on M2
 and M3 in the crowded strips (437 um on a net whose pins span 150 um in
 run 21), where the estimates of the repair see a short net.
 
-10. Not Checked
-===============
+10. Not Checked (Run 22)
+========================
 
 The top's ECO stage was not run on run 22. Why the top's tree reaches the
 lookup's clock pin 414 ps after bank 0's was not traced, nor the two nets
 that carry most of the M8 jogs. The output minimum budgets of the
 partitions stay at zero and were not derived.
+
+11. Run 23: Write Source Ports, Spare Coverage and Share
+========================================================
+
+Run 23 is built on bank run 12 and lookup run 11, whose ``lk_source_``
+ports carry each slot's write source a cycle ahead (design review I6), so
+``lk_op`` now ends in the banks' command stage alone. The top places 4% of
+its cell area in spare groups, since its area grows by half after placement,
+and its tree hangs every spare flop on the nearest free leaf of its clock
+within 40 um. Its stages ran on their pinned thread counts.
+
+The first attempt (23a) ran its tree and global route on the partitions'
+tree-stage views with spare groups over the free grid of the core as well.
+Those put spare groups and their flops into the channels between the
+partitions, 47 flops got leaves of their own there, and global route read
+hold at -381 ps at SS and -434 ps at FF, with setup -149 ps even at FF::
+
+    cts       SS setup wns    -31.8 tns     -898.7 hold wns     14.1
+    groute    SS setup wns   -264.8 tns   -46266.6 hold wns   -381.0
+    repaired  SS setup wns   -159.5 tns   -25250.1 hold wns   -324.5
+
+It was stopped in its detailed route. The top's spare groups now cover its
+placed cells only (64 groups, 4.09% at placement, 15 flops on leaves of
+their own), and run 23 ran on the routed views::
+
+    cts       SS setup wns    -65.4 tns    -2126.2 hold wns      6.3
+    cts       FF setup wns    131.6 tns        0.0 hold wns    -14.4
+    groute    SS setup wns   -251.2 tns   -13347.9 hold wns   -218.4
+    repaired  SS setup wns    -90.7 tns    -5390.6 hold wns    -39.3
+    repaired  FF setup wns     91.4 tns        0.0 hold wns    -17.0
+    final     SS setup wns   -119.0 tns    -7507.7 hold wns    -45.0
+    final     FF setup wns     80.6 tns        0.0 hold wns    -25.4
+
+The detailed route ended without markers. The worst setup path is now the
+lookup's ``lk_set[1]`` into bank 0's command stage (-119.0 ps): the
+lookup's clock pin is reached at 850 ps and bank 0's at 330 ps, and the
+view's arc from the lookup's clock to ``lk_set[1]`` is 653 ps with 216 ps of
+transition into 32.9 fF of top wire, three times the 10 fF that the
+lookup's SDC loads its outputs with. Next come ``noc_req_ready`` into the NoC
+stage's clock-gate enables (-100.8 ps) as on run 22. The worst hold at FF is
+``noc_fill_data`` into the fill buffer (-25.4 ps).
+
+=========================  ====================  ====================
+Figure                     Run 22                Run 23
+=========================  ====================  ====================
+Setup (SS), final stage    -150.5 ps             -119.0 ps
+Hold (FF), final stage     -50.4 ps              -25.4 ps
+Hold (SS), final stage     +15.7 ps              -45.0 ps
+Router markers             0                     0
+Spare share, placed        2.5%                  4.09%
+=========================  ====================  ====================
+
+12. Not Checked (Run 23)
+========================
+
+Run 23 had no whole sign-off run. Its slack, clock and electrical groups
+were run alone (section 13), and DRC, IR drop, LVS, the spare report and flat
+timing were not run on it. The lookup's output load in its SDC was not yet
+set to the top's real load.

@@ -12,17 +12,26 @@ fakeram_256x128 each), the hardened lookup partition `moire_lookup` (14
 macros) and the top `moire_l1d`, 46 macros in all.
 
 The design is **not signed off**. Every level is synthesized at full size,
-placed on its designed floorplan, routed without router markers and streamed
-to GDS, and every level has had a whole sign-off run in both modes, with
-every miss listed as open. The RTL was frozen at commit efe5767, and one
-reviewed change followed: a command stage at each bank's boundary, which
-took the lookup result's cross-chip path out of the banks' macros. The
-lookup (run 10, after its ECO) fails only on slack: setup by 46 ps on one
-L2 TLB input and hold by 28 ps at FF. The bank (run 11) misses setup by
-115 ps and hold by 55 ps, and the top (run 22) setup by 150 ps and hold by
-50 ps; flat timing agrees with the top's run on the views within 5 ps.
+placed on its designed floorplan, routed and streamed to GDS, and every level
+has had a whole sign-off run in both modes (the top on its run 22), with
+every miss listed as open.
+The RTL was frozen at commit efe5767, and three reviewed changes followed: a
+command stage at each bank's boundary (design review I5), the write source
+sent a cycle ahead from the lookup's edge-2 registers (I6), and two more B0
+hooks in the replay queue (I7). The lookup (run 11, after its ECO) misses
+setup by 0.8 ps, hold by 23 ps at FF and slew by 0.9 ps on five pins. The
+bank (run 12) misses setup by 62 ps and hold by 24 ps at FF (49 ps in
+shift), and its
+detailed route left 1,148 markers in one corner. The top (run 23, on these
+partitions) misses setup by 119 ps and hold by 25 ps at FF in its final
+stage, with no router marker.
 
-![Routed top level, run 22](runs/moire_l1d_final.png)
+B0, the metal-only stepping, is a script on the routed A0 lookup (16 placed
+spares, no cell added, moved or resized, front-end layers XOR clean). It is
+equivalent to the B0 RTL and passes its testbench, coverage and mutants, and
+misses setup by 184 ps on the path that one of its three changes lengthens.
+
+![Routed top level, run 23](runs/moire_l1d_final.png)
 
 ## Targets and results
 
@@ -34,7 +43,7 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS (placed, goal within 5%) | -56 ps at placement | bank -20.7 ps, lookup -4.6 ps, top +33.8 ps (-3.1 ps on global-route wires) | bank run 7, lookup run 9, top run 13 |
-| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -45.5 ps, hold -27.8 ps; bank -114.5 ps, hold -54.5 ps; top -150.5 ps, hold -50.4 ps at FF; flat timing -154.8 ps and -54.2 ps | lookup run 10 after its ECO, bank run 11, top run 22 (commit e31dbd8) |
+| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -0.8 ps, hold -22.9 ps; bank -62.2 ps, hold -23.7 ps (-49.4 ps in shift); top -119.0 ps, hold -25.4 ps at FF (final stage) | lookup run 11 after its ECO, bank run 12 (commit 995b0a5), top run 23 |
 | Throughput, sustained load hits | at least 990 lines per 1,000 cycles | 1000 | testbench `workload` |
 | Load-hit latency | at most 8 cycles | 8 | testbench `workload` |
 | Store rate against a stalling NoC | not given | 897 lines per 1,000 cycles | testbench `wt_stall` |
@@ -42,9 +51,10 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Channels between partitions | at most 10 um | 8.63, 8.65 and 9.43 um | `make utilization-report` |
 | Partition utilization at start | 56% | bank 56.1%, lookup 56.0% | bank run 4, lookup run 6 |
 | SLVT share | at most 25% of cells | bank 18.9%, lookup 10.7% (final); top 18.6% (placed) | bank run 11, lookup run 9, top run 13 |
-| Spare cells | at least 2% of cell area, within 25 um | bank 2.38%, farthest cell 30.1 um; lookup 2.31%, 11.4 um (final) | bank run 11, lookup run 10 |
-| Static IR drop | 1.5% per level | lookup 1.07%; bank 0.65% VDD, 1.62% VSS; top passes | lookup run 10, bank run 11, top run 22 |
-| DRC and LVS | no error beyond a stock block's | lookup and bank pass with no router marker; top LVS passes, 152 nets keep short M8 jogs (273.9 um) | lookup run 10, bank run 11, top run 22 |
+| Spare cells | at least 2% of cell area, within 25 um | lookup 2.28%, farthest cell 10.8 um; bank 2.38%, 14.7 um (final); top 1.68%, 119.7 um (run 22, fails) | lookup run 11, bank run 12, top run 22 |
+| Static IR drop | 1.5% per level | lookup 1.07%; bank 1.38%; top passes (run 22) | lookup run 11, bank run 12, top run 22 |
+| DRC and LVS | no error beyond a stock block's | lookup passes; bank fails in one corner (1,148 router markers, 164 DRC markers, 58 shorts); top run 22: one M8 marker, 152 nets with M8 jogs | lookup run 11, bank run 12 |
+| B0 change | under 30 gates a change from placed spares, nothing added, moved or remastered, front-end layers XOR clean | 6 and 10 cells (with one flop), frozen passes (0 added, moved, resized, removed), 14 layers XOR clean; equivalent to the B0 RTL | B0 ECO run 2 |
 
 Cell counts at the first synthesis, against the specification's estimates:
 bank 27,349 logic cells (20,000), lookup 19,809 at a replay depth of 24
@@ -55,71 +65,37 @@ bank 27,349 logic cells (20,000), lookup 19,809 at a replay depth of 24
 
 Closed:
 - Specification, interface and design review (`doc/`), with the findings of
-  the two Murphi protocol models (`models/`, `make model`), and directed
-  tests for every case of a second review of the plan, all of which the
-  design handles (findings S1 to S3, P1, P2, M1).
-- RTL of every level at full size, frozen at commit efe5767 after the last
-  changes that the routed runs called for: the NoC request stage derives
-  its readies from registers (design review I3), and each bank buffer slot
-  is gated in eight groups of neighbouring bits. One change came after the
-  freeze, with its own review: a command stage at each bank's boundary
-  (design review I5), which takes the eighth cycle of a load hit. A self-checking top-level
-  testbench of twelve runs passes on the RTL, with a probe build that adds
-  checks inside the lookup (`tb/probes.sh`). Mutants pass their bars at
-  every level, and coverage, now part of CI, passes at every level (bank
-  100% of lines and branches, lookup 99.7% and 99.7%). The gate-level
-  simulations of both partitions pass on their synthesized and final
-  netlists.
-- Every B0 hook is present in the routed lookup (`make hook-check`).
-- Synthesis and placement of every level within the timing goal. The top's
-  route at placement fell from 748,084 to 3,943 of overflow once the router
-  was given M7 over the partitions and the bank's pins were spread
-  (`runs/moire_l1d_place.rst`, section 6).
+  the two Murphi protocol models (`models/`, `make model`).
+- RTL of every level at full size. After the freeze at efe5767 three
+  reviewed changes followed (design review I5, I6 and I7). The self-checking
+  top-level testbench of twelve runs passes on the RTL, with a probe build
+  that adds checks inside the lookup (`tb/probes.sh`). Mutants and coverage
+  pass at every level. The four-state check builds the RTL again (`make
+  xcheck`).
+- B0: the specification (interface, sections 7.2 and 8.3), the RTL patch in
+  `eco/`, the testbench under `MOIRE_B0`, the spare-cell ECO on the routed A0
+  lookup, its frozen, equivalence, XOR and spare-placement checks, and the
+  hand-off of both steppings (`make handoff`, the Integration Notes).
+- The lookup of record, run 11 after its ECO stage, misses only by
+  picoseconds (`runs/moire_lookup_route.rst`, section 10).
 
-Open:
-- The lookup of record is run 10 after its ECO stage
-  (`runs/moire_lookup_route.rst`, sections 7 and 8). Its grid now straps
-  the replay payload macros every 1.08 um (static drop 1.07%, was 2.92%),
-  its spare `ring_clk` flops sit near the ring node (clock slew 46.5 ps,
-  was 164.8 ps), and its ECO removed the last slew misses and the one
-  router short. It fails only on slack: setup -45.5 ps on `l2tlb_req_ready`
-  into the VPN register's enable, and hold -27.8 ps at FF on `req_partial`
-  and the L2 TLB response, whose derived minimum budgets are negative while
-  their maximum budgets leave no room for delay.
-- The bank of record is run 11, the first with the command stage
-  (`runs/moire_bank_route.rst`, section 12). Its tree met timing at both
-  corners, but global route lost it: setup -114.5 ps (`lk_store_slot` and
-  `lk_fill_slot` into the write source register across the bank's width),
-  hold -54.5 ps at FF (command registers into the gated lane registers), a
-  clock slew of 489 ps at spare flops on a 100 um leaf, port skew 183 ps at
-  the write-through entries, 154 slew pins and a VSS drop of 1.62%. The ECO
-  stage fixed its hold but rerouted nets on detours and cost 280 ps of
-  setup, so the bank's final stage keeps the routed database. The spare
-  report fails on reach (30.1 um to an input buffer placed after the
-  groups).
-- The top of record is run 22, on the views of bank run 11 and lookup
-  run 10 (`runs/moire_l1d_route.rst`). Its static drop now passes (M7
-  straps at 5.44 um) and so does the clock slew of its spare `ring_clk`
-  flops. Its whole `signoff` run leaves setup -150.5 ps (the lookup's
-  `lk_op` into the banks, with the lookup's clock pin 414 ps after bank 0's),
-  hold -50.4 ps at FF, port skew 69.5 ps at the response registers, 308
-  slew pins (the copied clock gates' scan enables, 752 ps) and 152 nets with
-  short M8 jogs (273.9 um, from 534.5 um on 351 nets) open. Global route
-  counts M7 at its true capacity in the strips now.
-- The partitions' views now carry the SDC's derates in their check arcs,
-  are indexed by input transition and leave the output load out, and flat
-  timing keeps the coupling of nets joined at partition pins. The two agree
-  within 5 ps on top run 22 (-150.5 against -154.8 ps of setup, -50.4
-  against -54.2 ps of hold at FF).
-- The own checks on the final databases (`make own-checks FINAL=1`): scan
-  shift, clock trees, SLVT share, utilization and the B0 hooks pass. Flat
-  timing fails on setup and hold (figures above), and the spare report
-  fails on the bank's reach.
-- Mutant survivors, each explained in the specification, section 13.1
-  (equivalent at the ports, or a ring outcome that the interface leaves to a
-  register's reset), among them one in the bank's write source register's
-  hold of its half flags, which the write slot never reads.
-- The B0 ECO.
+Open (every item is in `signoff/pending` with its figure):
+- Lookup run 11: setup -0.8 ps on `l2tlb_req_ready`, hold -22.9 ps at FF on
+  `req_partial` (its budget window leaves no room for delay), five slew pins
+  0.9 ps over at FF.
+- Bank run 12 (`runs/moire_bank_route.rst`, section 14): setup -55.5 ps and
+  hold -23.7 ps at FF in its final stage, and 1,148 router markers in the
+  corner where the `lk_` pins landed, beside the south edge's lane pins. The
+  next run holds those pins to the middle of the edge.
+- Top run 23 (`runs/moire_l1d_route.rst`, section 11): setup -119.0 ps (the
+  lookup's `lk_` outputs drive 33 fF of top wire through port buffers sized
+  for 10 fF) and -100.8 ps on `noc_req_ready` into the NoC stage's
+  clock-gate enables, hold -25.4 ps at FF. Its whole sign-off run was not
+  made; run 22's figures stand for the checks that it did not repeat (port
+  skew, scan-enable slew, M8 jogs, the spare report).
+- B0 ECO run 2: setup -184 ps where the candidate gate (design review I7)
+  puts the replay issue in front of the payload macros' read address.
+- Release 1.0: no `make signoff` from a clean checkout has run yet.
 
 ## Building
 
@@ -137,7 +113,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the project's own OpenROAD stages in
 | `make eco-bank`, `make eco-lookup` | timing, hold and slew repair on a partition's routed database; the lookup's final stage reads it |
 | `make cts-top`, `make route-top`, `make gds-top` | the top's clock tree and routing on the partitions' views after their trees (`TOP_VIEWS_DIR`), and its final stage and GDS on their routed views |
 | `make own-checks` | the project's own checks of the implementation (flat timing, clock trees, utilization, B0 hooks, scan shift, SLVT share, spare cells) |
-| `make signoff` | every level to GDS, `signoff` whole on each, and the own checks |
+| `make b0-rtl`, `make gds-lookup-b0`, `make views-lookup-b0`, `make gds-top-b0` | the B0 RTL copy, the B0 ECO on the routed A0 lookup with its final database, GDS and views, and the B0 top |
+| `make b0-xor`, `make spare-placement` | the B0 layer XOR against A0, and every spare of every level with the ones B0 uses |
+| `make signoff` | every level of A0 and B0 to GDS, `signoff` whole on each, the own checks, the XOR and the spare listing |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make check-faults` | shows that each of the project's own checks fails on a bad input |
 | `make port-budgets` | partition port budgets read from flat timing of the routed levels (the source of the plan's budget table) |
