@@ -95,6 +95,10 @@ Open (every item is in `signoff/pending` with its figure):
   skew, scan-enable slew, M8 jogs, the spare report).
 - B0 ECO run 2: setup -184 ps where the candidate gate (design review I7)
   puts the replay issue in front of the payload macros' read address.
+- Flat timing of bank run 12, lookup run 11 and top run 23 (`make
+  flat-timing FINAL=1`): setup -126.3 ps, hold -31.2 ps at FF, within 7 and
+  10 ps of the top's run on the views; the write-through ready loop arrives
+  49 to 89 ps past its budget.
 - Release 1.0: no `make signoff` from a clean checkout has run yet.
 
 ## Building
