@@ -51,7 +51,7 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Channels between partitions | at most 10 um | 8.63, 8.65 and 9.43 um | `make utilization-report` |
 | Partition utilization at start | 56% | bank 56.1%, lookup 56.0% | bank run 4, lookup run 6 |
 | SLVT share | at most 25% of cells | bank 18.9%, lookup 10.7% (final); top 18.6% (placed) | bank run 11, lookup run 9, top run 13 |
-| Spare cells | at least 2% of cell area, within 25 um | lookup 2.28%, farthest cell 10.8 um; bank 2.38%, 14.7 um (final); top 1.68%, 119.7 um (run 22, fails) | lookup run 11, bank run 12, top run 22 |
+| Spare cells | at least 2% of cell area, within 25 um | lookup 2.28%, farthest cell 10.8 um; bank 2.38%, 14.7 um (final); top 1.98%, 118.7 um (fails) | lookup run 11, bank run 12, top run 23 |
 | Static IR drop | 1.5% per level | lookup 1.07%; bank 1.38%; top passes (run 22) | lookup run 11, bank run 12, top run 22 |
 | DRC and LVS | no error beyond a stock block's | lookup passes; bank fails in one corner (1,148 router markers, 164 DRC markers, 58 shorts); top run 22: one M8 marker, 152 nets with M8 jogs | lookup run 11, bank run 12 |
 | B0 change | under 30 gates a change from placed spares, nothing added, moved or remastered, front-end layers XOR clean | 6 and 10 cells (with one flop), frozen passes (0 added, moved, resized, removed), 14 layers XOR clean; equivalent to the B0 RTL | B0 ECO run 2 |
@@ -91,8 +91,11 @@ Open (every item is in `signoff/pending` with its figure):
   lookup's `lk_` outputs drive 33 fF of top wire through port buffers sized
   for 10 fF) and -100.8 ps on `noc_req_ready` into the NoC stage's
   clock-gate enables, hold -25.4 ps at FF. Its whole sign-off run was not
-  made; run 22's figures stand for the checks that it did not repeat (port
-  skew, scan-enable slew, M8 jogs, the spare report).
+  made; its timing groups ran (every clock item passes, 401 scan-enable slew
+  pins), and run 22's figures stand for DRC, IR drop and M8 jogs. Its spare
+  report fails (1.98%, 118.7 um to hold buffers in the channels). The own
+  checks on the final databases otherwise pass (scan shift, clock trees,
+  SLVT share, utilization, the six B0 hooks).
 - B0 ECO run 2: setup -184 ps where the candidate gate (design review I7)
   puts the replay issue in front of the payload macros' read address.
 - Flat timing of bank run 12, lookup run 11 and top run 23 (`make
