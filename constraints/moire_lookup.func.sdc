@@ -36,6 +36,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The result bus drives up to 44 fF of top wire to the first east and west
+# buffers (top run 23), so its pin buffers are sized for that load.
+set_load 40 [get_ports {lk_lane_mask* lk_sector_mask* lk_set* lk_source_* lk_way* lk_word_offset* lk_op*}]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]

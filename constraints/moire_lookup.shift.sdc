@@ -36,6 +36,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The result bus drives up to 44 fF of top wire to the first east and west
+# buffers (top run 23), so its pin buffers are sized for that load.
+set_load 40 [get_ports {lk_lane_mask* lk_sector_mask* lk_set* lk_source_* lk_way* lk_word_offset* lk_op*}]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -52,9 +56,17 @@ set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 4400 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
+# The functional inputs keep their functional minimums in shift. Their top
+# drivers are scan flops on the same clock tree and wires, so the earliest
+# arrival does not change with the mode (plan, section 10.2).
+set_input_delay  {*}$core_outside -min -45  [get_ports -filter "direction == input" req_*]
+set_input_delay  {*}$core_outside -min 20   [get_ports fill_*]
+set_input_delay  {*}$core_outside -min 15   [get_ports miss_ready]
+set_input_delay  {*}$core_outside -min -60  [get_ports -filter "direction == input" l2tlb_*]
+
 # The resets come from the top's synchronizers in this mode too.
 set_input_delay  {*}$core_outside -max 400 [get_ports rst_n]
-set_input_delay  {*}$core_outside -min 0   [get_ports rst_n]
+set_input_delay  {*}$core_outside -min 60  [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
 # ring_clk interfaces

@@ -4,9 +4,16 @@
 
 # The east edge faces the lookup. The top mirrors the east column of banks, so
 # that their lookup side faces it too.
-set_io_pin_constraint -region right:*  -pin_names [get_ports {lk_* bank_index* clk rst_n scan_*}]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {st_valid st_slot*}]
-set_io_pin_constraint -region top:*    -pin_names [get_ports {fill_valid fill_slot* wt_valid wt_ready}]
+#
+# The lookup-side pins start 24 um up the edge, 0.4 um apart a layer. Left free,
+# the pin placer put them in the south-east corner beside the last lane pins,
+# and the router could not reach both sets there (bank run 12). The fill and
+# write-through controls sit over the east end, where their logic lies, so
+# that they do not run down a macro channel.
+set pin_spacing {-min_distance 0.4}
+set_io_pin_constraint -region right:24-104 -pin_names [get_ports {lk_* bank_index* clk rst_n scan_*}]
+set_io_pin_constraint -region bottom:*     -pin_names [get_ports {st_valid st_slot*}]
+set_io_pin_constraint -region top:200-255  -pin_names [get_ports {fill_valid fill_slot* wt_valid wt_ready}]
 
 # The lane and store buses of a north bank and the write-through and fill
 # buses of a south bank cross the other bank of the column on the top's M7,

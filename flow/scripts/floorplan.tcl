@@ -58,8 +58,9 @@ tapcell \
 
 # Pins are placed on their sides here, and again against the cells after the
 # first global placement.
+set pin_spacing {}
 source flow/$level/pins.tcl
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
+place_pins -hor_layers {M4 M6} -ver_layers {M5} {*}$pin_spacing
 
 # -----------------------------------------------------------------------------
 # Report

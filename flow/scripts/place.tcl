@@ -18,8 +18,9 @@ set density 0.60
 
 global_placement -skip_io -density $density
 
+set pin_spacing {}
 source flow/$level/pins.tcl
-place_pins -hor_layers {M4 M6} -ver_layers {M5}
+place_pins -hor_layers {M4 M6} -ver_layers {M5} {*}$pin_spacing
 
 global_placement -timing_driven -routability_driven -density $density
 
