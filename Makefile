@@ -39,11 +39,12 @@ include tests/b0_checks.mk
 SIGNOFF_PARTITIONS := moire_bank moire_lookup moire_lookup_b0
 SIGNOFF_TOPS       := moire_l1d moire_l1d_b0
 SIGNOFF_JOBS       := 4
+SIGNOFF_ARGS       ?=
 
 # $(call signoff_levels,LEVELS) runs the levels' whole sign-off side by side.
 define signoff_levels
 	@for level in $(1); do \
-	  ( signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/own/signoff_$$level.log 2>&1 \
+	  ( signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/own/signoff_$$level.log 2>&1 \
 	    || echo $$level >> $(BUILD)/own/signoff_failed ) & \
 	done; wait
 	@for level in $(1); do echo "$$level: $$(tail -1 $(BUILD)/own/signoff_$$level.log)"; done
