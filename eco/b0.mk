@@ -48,24 +48,18 @@ b0-synth-lookup: b0-rtl
 # Routed A0 databases that B0 starts from
 # -----------------------------------------------------------------------------
 
-# Each is built by its own A0 stage when it is missing, and is only read here.
+# Each comes from its own A0 stage, which is named as a prerequisite, so that
+# a parallel make builds it once. It is only read here.
 A0_LOOKUP_BUILD := $(BUILD)/moire_lookup
 A0_BANK_BUILD   := $(BUILD)/moire_bank
 A0_TOP_BUILD    := $(BUILD)/top
 A0_BANK_VIEWS   := $(A0_BANK_BUILD)/routed_views/moire_bank.lef \
                    $(foreach corner,SS TT FF,$(A0_BANK_BUILD)/routed_views/moire_bank_$(corner).lib)
 
-$(A0_LOOKUP_BUILD)/8_final.odb $(A0_LOOKUP_BUILD)/8_final.spef:
-	$(MAKE) --no-print-directory final-lookup
-
-$(A0_BANK_BUILD)/8_final.gds:
-	$(MAKE) --no-print-directory gds-bank
-
-$(A0_BANK_VIEWS):
-	$(MAKE) --no-print-directory views-bank
-
-$(A0_TOP_BUILD)/8_final.odb $(A0_TOP_BUILD)/8_final.def:
-	$(MAKE) --no-print-directory final-top
+$(A0_LOOKUP_BUILD)/8_final.odb $(A0_LOOKUP_BUILD)/8_final.spef: final-lookup
+$(A0_BANK_BUILD)/8_final.gds: gds-bank
+$(A0_BANK_VIEWS): views-bank
+$(A0_TOP_BUILD)/8_final.odb $(A0_TOP_BUILD)/8_final.def: final-top
 
 # -----------------------------------------------------------------------------
 # B0 lookup: spare-cell ECO, final database, GDS and views
