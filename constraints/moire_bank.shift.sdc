@@ -45,14 +45,5 @@ set shift_inputs  [get_ports {rst_n bank_index* lk_* st_* fill_* wt_ready scan_i
 set shift_outputs [all_outputs]
 set_input_delay  {*}$core_outside -max 4400 $shift_inputs
 set_input_delay  {*}$core_outside -min 0    $shift_inputs
-
-# The functional inputs keep their functional minimums in shift. Their top
-# drivers are scan flops on the same clock tree and wires, so the earliest
-# arrival does not change with the mode (plan, section 10.2).
-set_input_delay  {*}$core_outside -min 60   [get_ports lk_*]
-set_input_delay  {*}$core_outside -min -15  [get_ports st_*]
-set_input_delay  {*}$core_outside -min 40   [get_ports fill_*]
-set_input_delay  {*}$core_outside -min 120  [get_ports wt_ready]
-set_input_delay  {*}$core_outside -min 90   [get_ports rst_n]
 set_output_delay {*}$core_outside -max 4400 $shift_outputs
 set_output_delay {*}$core_outside -min 0    $shift_outputs

@@ -56,17 +56,9 @@ set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 4400 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
-# The functional inputs keep their functional minimums in shift. Their top
-# drivers are scan flops on the same clock tree and wires, so the earliest
-# arrival does not change with the mode (plan, section 10.2).
-set_input_delay  {*}$core_outside -min -45  [get_ports -filter "direction == input" req_*]
-set_input_delay  {*}$core_outside -min 20   [get_ports fill_*]
-set_input_delay  {*}$core_outside -min 15   [get_ports miss_ready]
-set_input_delay  {*}$core_outside -min -60  [get_ports -filter "direction == input" l2tlb_*]
-
 # The resets come from the top's synchronizers in this mode too.
 set_input_delay  {*}$core_outside -max 400 [get_ports rst_n]
-set_input_delay  {*}$core_outside -min 60  [get_ports rst_n]
+set_input_delay  {*}$core_outside -min 0   [get_ports rst_n]
 
 # -----------------------------------------------------------------------------
 # ring_clk interfaces

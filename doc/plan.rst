@@ -704,9 +704,10 @@ moved a cycle ahead (design review I6), ``lk_op`` and the
 the other ``lk_`` inputs. That figure is not derived for the new ports,
 which leave from the lookup's edge-2 registers at its south end like the
 rest of the bus. In the shift mode every
-partition input has the 4 ns shift budget as its maximum and keeps the
-minimum of the table, since its driver is a scan flop on the same tree and
-wire in both modes. Output minimums are left
+partition input has the 4 ns shift budget as its maximum and a minimum of
+0, as the specification's shift limits ask. The implementation constraints
+take the lower of the two minimums, so that hold repair covers both modes.
+Output minimums are left
 at zero, which asks each output to change no earlier than the hold
 uncertainty after the reference. Read on top run 22, the worst bits would
 ask for negative minimums, that is outputs held past the reference: bank
