@@ -129,11 +129,16 @@ $(eval $(call partition_rules,moire_lookup,lookup))
 # The thread count is part of each stage's stamp, so the stages from the clock
 # tree on take a count of their own. A run of these on more threads leaves the
 # earlier stages up to date.
-# The bank, the longest of the three runs, takes six threads, and twelve for
+# The bank, the longest of the three runs, takes four threads, and twelve for
 # its detailed route (84 minutes on six in bank run 9), pinned here so that a
-# rebuild repeats it exactly.
+# rebuild repeats it exactly. On six, run 13's second hold repair round at
+# global route left -116.6 ps at SS on st_slot into a store-slot clock gate
+# (a 46.9 fF enable net at 434 ps of slew after legalization); on four, from
+# the same placement, it left -33.1 ps (bank routing record, run 13). The
+# outcome rests on the order of the repair, and the clock-gate enable paths
+# stay open as a class.
 LAYOUT_THREADS ?= $(THREADS)
-LAYOUT_THREADS_moire_bank ?= 6
+LAYOUT_THREADS_moire_bank ?= 4
 ROUTE_THREADS_moire_bank  ?= 12
 layout_threads = $(or $(LAYOUT_THREADS_$(1)),$(LAYOUT_THREADS))
 openroad_layout = openroad -exit -no_splash -threads $(call layout_threads,$(1))

@@ -658,3 +658,50 @@ Spare share, placed    2.5%                  3.01%
 Why global route saw four times more hold violations than the tree stage
 (FF -167.1 ps against +0.0 ps) was not traced beyond the macro clocks. The
 corner's markers were not rerouted by an ECO round.
+
+16. Run 13: Lookup-Side Pins Off the Corner, Shift Minimums
+===========================================================
+
+Run 13 places the lookup-side pins (``lk_``, ``bank_index``, ``clk``,
+``rst_n`` and scan) on the east edge from 24 to 104 um, 0.4 um apart a
+layer, so that they no longer meet the last ``lane_data`` pins in the
+south-east corner where run 12's router stopped, and the fill and
+write-through controls over the east end of the north edge (x 200 to
+255 um). Its implementation constraints repair hold against the shift
+mode's minimum of 0 on the lookup-side inputs, the fill and write-through
+controls and ``rst_n``.
+
+The first attempt (13a, six threads) also repaired the 256 ``fill_data``
+inputs against 0. Global route's second repair round left setup at
+-115.0 ps at SS (TNS -780) and hold at -63.3 ps at FF (TNS -26,693). The
+worst path came from ``fill_data[147]``: its input buffer (BUFx2) drove
+45.8 fF at 305 ps of slew, and hold buffers followed it, all behind the
+port's 660 ps maximum. The attempt was stopped after global route. Three
+trials from the same synthesis, each to the end of global route on four
+threads, then split the two changes:
+
+========  =========================  ===================  ==================  ==================
+Trial     Fill and write-through     ``fill_data``        Setup (SS) at       Hold (FF) at
+          control pins               hold minimum         global route        global route
+========  =========================  ===================  ==================  ==================
+13a       north edge, x 200-255 um   0 (shift)            -115.0 ps           -63.3 ps
+13b       north edge, x 200-255 um   40 ps (func)         -37.7 ps            -34.7 ps
+13c       anywhere on the north edge 40 ps (func)         -92.1 ps (1st)      -119.6 ps (1st)
+13d       anywhere on the north edge 0 (shift)            -422.4 ps (1st)     -275.2 ps (1st)
+========  =========================  ===================  ==================  ==================
+
+"(1st)" is the first of global route's two repair rounds, after which
+13c and 13d were stopped. Trial 13b's global route log::
+
+    cts       SS setup wns      8.9 tns        0.0 hold wns      8.2
+    groute    SS setup wns    -51.9 tns    -2161.3 hold wns    -84.8
+    repaired2 SS setup wns    -33.1 tns      -66.6 hold wns     11.4
+    repaired2 FF setup wns    203.1 tns        0.0 hold wns    -34.7
+    groute    SS setup wns    -37.7 tns     -123.6 hold wns     22.6
+    groute    FF setup wns    197.8 tns        0.0 hold wns    -34.7
+
+Run 13 is therefore 13b's scripts: ``fill_data`` keeps its functional
+minimum of 40 ps, and its hold in the shift mode at the bank is left open
+(run 12 read -49.4 ps at FF there, and flat timing reads +66.7 ps, since the
+top's fill registers launch it). Run 13 itself is the bank of the release
+run, on six threads.
