@@ -15,9 +15,14 @@ those of bank run 11, lookup run 10 after its ECO stage and top run 22, each
 named where it is used. None of the levels is signed off, and the misses that
 bear on integration are listed with the sections they concern. Bank run 12,
 lookup run 11 and top run 23 followed, with the write source on the
-``lk_source_`` ports in place of ``lk_store_slot`` (design review I6). Their
-figures are in the run records, and the figures below were not read again on
-them.
+``lk_source_`` ports in place of ``lk_store_slot`` (design review I6), and
+then the release run of release 1.0 (bank run 13, lookup run 12, top run 24
+and B0 ECO run 3), whose views the hand-off carries. The bank's lookup-side
+pins now lie 24 to 104 um up its east edge and its fill and write-through
+controls over the east end of its north edge, and the lookup's ``lk_``
+outputs are sized for 40 fF. The release run's sign-off figures are in the
+README and the run records; the tables below were not read again on it,
+except where a section names the release run.
 
 ===============================
 1. Deliverables
@@ -370,15 +375,15 @@ runs are listed below.
 ============  ==========  ==========  ====================================
 Level         Share       Run         Static drop
 ============  ==========  ==========  ====================================
-moire_bank    1.5%        11          VSS 1.62%, open; VDD within 1.5%
-moire_lookup  1.5%        10          VDD 1.07%, VSS 1.06%
-moire_l1d     1.5%        22          within 1.5% on both rails
+moire_bank    1.5%        13          VSS 1.85% (12.9 mV), open
+moire_lookup  1.5%        12          1.07% (7.5 mV)
+moire_l1d     1.5%        24          1.42% (9.9 mV)
 ============  ==========  ==========  ====================================
 
-The drops rest on the power of the workload run at TT: 73.5 mW a bank
-(run 11), 93.6 mW for the lookup (run 10) and 405.5 mW for the whole core
-(run 22), in which each partition counts at its own run's figure and the
-top's own cells take 17.7 mW. These are estimates (section 10).
+These are the worst rail of each level in the release run. The drops rest
+on the power of the workload run at TT: 73.8 mW a bank (run 13), 94.1 mW
+for the lookup (run 12) and 407.4 mW for the whole core (run 24), in which
+each partition counts at its own run's figure. These are estimates (section 10).
 
 ===============================
 8. Scan

@@ -708,8 +708,8 @@ partition input has the 4 ns shift budget as its maximum and a minimum of
 0, as the specification's shift limits ask. The implementation constraints
 take the lower of the two minimums, so that hold repair covers both modes,
 on every input but the bank's 256 ``fill_data`` bits, which keep their
-functional 40 ps: their hold buffers against 0 took the bank's setup at
-global route from -37.7 to -115.0 ps (bank routing record, run 13), so
+functional 40 ps: their hold buffers against 0 took the bank's setup after
+global route's repair from -33.1 to -115.0 ps (bank routing record, run 13), so
 their shift hold at the bank stays open.
 Output minimums are left
 at zero, which asks each output to change no earlier than the hold

@@ -47,6 +47,11 @@ moire_bank     12b  groute       -194.5     -814       -80.5     0              
 moire_bank     12   cts          +5.0       0          +0.0      n/a              n/a    260.55 x 108.27
 moire_bank     12   groute       -49.4      -248       -35.8     0                n/a    260.55 x 108.27
 moire_bank     12   final        -55.5      -399       -23.7     0                1,148  260.55 x 108.27
+moire_bank     13a  groute       -115.0     -780       -63.3     0                n/a    260.55 x 108.27
+moire_bank     13e  groute       -116.6     -375       -9.8      0                n/a    260.55 x 108.27
+moire_bank     13   cts          +8.9       0          +0.7      n/a              n/a    260.55 x 108.27
+moire_bank     13   groute       -33.1      -67        -34.7     0                n/a    260.55 x 108.27
+moire_bank     13   final        -15.7      -27        -38.0     0                0      260.55 x 108.27
 moire_lookup   1    placed       -87.7      -2,523     +22.3     0.10             n/a    see record
 moire_lookup   2    placed       -161.1     -347       +12.4     0.10             n/a    see record
 moire_lookup   3    placed       -159.6     -258       +12.3     0.10             n/a    see record
@@ -65,6 +70,9 @@ moire_lookup   10   final        -44.5      -955       -28.0     0              
 moire_lookup   11   cts          -27.7      -142       -52.6     n/a              n/a    51.138 x 226.53
 moire_lookup   11   groute       +0.1       0          -25.6     0                n/a    51.138 x 226.53
 moire_lookup   11   final        -1.3       -2         -23.2     0                0      51.138 x 226.53
+moire_lookup   12   cts          +3.4       0          -46.5     n/a              n/a    51.138 x 226.53
+moire_lookup   12   groute       -0.8       -1         -31.8     0                n/a    51.138 x 226.53
+moire_lookup   12   final        -21.9      -208       -33.3     0                0      51.138 x 226.53
 moire_l1d      1    placed       n/a        n/a        n/a       20,000           n/a    594.54 x 297.27
 moire_l1d      2    placed       -710.5     -11,613    +12.3     20,000           n/a    591.84 x 295.92
 moire_l1d      3    placed       -476.3     -5,788     +12.2     20,000           n/a    591.84 x 295.92
@@ -103,6 +111,9 @@ moire_l1d      23a  groute       -159.5     -25,250    -350.8    0              
 moire_l1d      23   cts          -65.4      -2,126     -14.4     n/a              n/a    591.84 x 295.92
 moire_l1d      23   groute       -90.7      -5,391     -17.0     0                n/a    591.84 x 295.92
 moire_l1d      23   final        -119.0     -7,508     -25.4     0                0      591.84 x 295.92
+moire_l1d      24   cts          -53.7      -1,969     -19.9     n/a              n/a    591.84 x 295.92
+moire_l1d      24   groute       -81.4      -4,530     -12.1     0                n/a    591.84 x 295.92
+moire_l1d      24   final        -188.2     -8,733     -41.6     0                0      591.84 x 295.92
 =============  ===  ===========  =========  =========  ========  ===============  =====  ===================
 
 n/r: not reported in that run. n/a: not applicable at that stage.

@@ -685,23 +685,125 @@ Trial     Fill and write-through     ``fill_data``        Setup (SS) at       Ho
           control pins               hold minimum         global route        global route
 ========  =========================  ===================  ==================  ==================
 13a       north edge, x 200-255 um   0 (shift)            -115.0 ps           -63.3 ps
-13b       north edge, x 200-255 um   40 ps (func)         -37.7 ps            -34.7 ps
+13b       north edge, x 200-255 um   40 ps (func)         -33.1 ps            -34.7 ps
 13c       anywhere on the north edge 40 ps (func)         -92.1 ps (1st)      -119.6 ps (1st)
 13d       anywhere on the north edge 0 (shift)            -422.4 ps (1st)     -275.2 ps (1st)
 ========  =========================  ===================  ==================  ==================
 
-"(1st)" is the first of global route's two repair rounds, after which
-13c and 13d were stopped. Trial 13b's global route log::
+Each figure is the last of global route's two repair rounds; "(1st)"
+marks the first, after which 13c and 13d were stopped. The comment in the
+bank's implementation constraints sets 13a's -115.0 ps against 13b's
+routing stage (-37.7 ps); the like figure is 13b's -33.1 ps. Trial 13b's global route log::
 
     cts       SS setup wns      8.9 tns        0.0 hold wns      8.2
     groute    SS setup wns    -51.9 tns    -2161.3 hold wns    -84.8
     repaired2 SS setup wns    -33.1 tns      -66.6 hold wns     11.4
     repaired2 FF setup wns    203.1 tns        0.0 hold wns    -34.7
-    groute    SS setup wns    -37.7 tns     -123.6 hold wns     22.6
-    groute    FF setup wns    197.8 tns        0.0 hold wns    -34.7
+    groute    SS setup wns    -37.7 tns     -123.6 hold wns     22.6   (routing stage)
+    groute    FF setup wns    197.8 tns        0.0 hold wns    -34.7   (routing stage)
 
-Run 13 is therefore 13b's scripts: ``fill_data`` keeps its functional
-minimum of 40 ps, and its hold in the shift mode at the bank is left open
-(run 12 read -49.4 ps at FF there, and flat timing reads +66.7 ps, since the
-top's fill registers launch it). Run 13 itself is the bank of the release
-run, on six threads.
+``fill_data`` therefore keeps its functional minimum of 40 ps, and its hold
+in the shift mode at the bank is left open (run 12 read -49.4 ps at FF
+there, and flat timing reads +66.7 ps, since the top's fill registers launch
+it). A second attempt (13e) ran 13b's scripts on six threads, from the same
+placement (its global route started at the same -51.9 ps). Its first repair
+round ended 0.1 ps from 13b's, but the second left -116.6 ps at SS, and the
+routing stage's own global route -160.0 ps::
+
+    repaired  SS setup wns    -31.0 tns      -56.8 hold wns    -59.1
+    repaired2 SS setup wns   -116.6 tns     -375.4 hold wns     18.2
+    repaired2 FF setup wns    157.7 tns        0.0 hold wns     -9.8
+
+    Startpoint: st_slot[1] (input port clocked by core_clk)
+    Endpoint: u_store_buffer.gen_slot[1].gen_group[5].u_icg.u_icg
+         16.7  257.0  149.9 1173.5 ^ _52740_/Y (AND3x1_ASAP7_75t_R)
+         46.9   67.9   61.2 1234.7 ^ place7600/Y (BUFx6f_ASAP7_75t_L)
+               434.1  143.3 1378.0 ^ u_store_buffer.gen_slot[1].gen_group[5].u_icg.u_icg/ENA
+                      293.0 1404.0   clock network delay (propagated)
+                     -112.7 1261.4   library setup time
+                             -116.6   slack (VIOLATED)
+
+The store slot's decode into five clock gates drives 46.9 fF at 434 ps of
+slew after the hold buffers' legalization, and the gate's clock comes 187 ps
+before the reference register's. That is the same class as run 12's
+``fill_slot`` path: an input port into clock-gate enables, with the gates
+early in the tree. 13e was stopped in its detailed route. Run 13 pins the
+bank's layout stages to four threads, which repeats 13b's repair, and the
+class stays open: the thread count changes the outcome, not the cause.
+
+Run 13 repeated 13b's global route to the picosecond on four threads, and
+its detailed route ended with no marker (twelve threads)::
+
+    repaired2 SS setup wns    -33.1 tns      -66.6 hold wns     11.4
+    repaired2 FF setup wns    203.1 tns        0.0 hold wns    -34.7
+    final     SS setup wns    -15.7 tns      -27.0 hold wns     14.6
+    final     FF setup wns    193.0 tns        0.0 hold wns    -38.0
+
+Its whole sign-off run, in the release's ``make signoff``, ended::
+
+    fail setup/func/SS: -0.015196 ns, rst_n to u_lanes.lane_data[150]$_SDFF_PN0_/D; 3 of 13479 endpoints miss
+    fail output_setup/func/SS: -0.004869 ns, u_wt_fifo.read_pointer[1]$_SDFFE_PN0P_/QN to wt_data[110]; 1 of 1315
+    fail hold/func/FF: -0.038017 ns, source_data[8]$_DFF_P_/QN to gen_way[1].gen_half[0].u_sram.u_macro/wd_in[8]; 98 of 13479
+    fail hold/shift/TT: -0.023371 ns, fill_data[160] to u_fill_buffer.gen_slot[0].stored[160]$_DFF_P_/D; 271 of 13479
+    fail pulse_width/func/SS: -0.24041 ns, spare1_flop1_core_clk/CLK; 32 of 6198 endpoints miss
+    fail slew/func/TT (clocks): 768.5 ps (at most 60), spare1_flop1_core_clk/CLK; 97 of 6198 pins over
+    fail slew/func/SS (electrical): 142 pins over; worst spare1_flop1_core_clk/CLK 0.7699 ns
+    fail capacitance/func/SS: 1 pins over; worst _34182_/Y 48.25 fF (at most 46.08)
+    fail drop/VSS: 1.8489 % (at most 1.5), 12.9 mV at clkbuf_1_0_0_clk_regs (115.398, 56.7)
+
+Routing, DRC and LVS pass: the south-east corner routes clean with the
+``lk_`` pins held up the edge, and run 12's three pending rows for them are
+removed. The port skew of the write-through entries passes (run 12:
+245.4 ps). The worst setup path is now the reset input into the lane
+registers' synchronous reset (-15.2 ps, three endpoints); the store and fill
+slots into their clock gates meet timing in this run.
+
+The spare flops' clock is the largest miss. The tree stage moved 85 spare
+flops onto working leaves, each to the leaf with the nearest working
+register. Spare group 1's flops at (17.6, 19.7) um went onto
+``clknet_leaf_6_clk_regs``, whose buffer stands at (165.2, 92.3) um and
+whose 56 pins span 150 um by 90 um, so they see 770 ps of clock slew and
+fail the minimum pulse width (32 spare flops). Of those 56 pins, 52 are
+spare flops and two are working registers (``read_way[3]`` and
+``read_way[7]``, next to the leaf's buffer). The rule moves each flop to
+the leaf of the nearest sink, and spare flops moved before it count as
+sinks. A trial tree stage (14a) counted working registers only: spare
+group 1's flops then went onto ``clknet_leaf_4_clk_regs``, with 70 spare
+flops and six working registers (``read_way[0]`` to ``[6]``, all at x 115
+to 119 um, y 89 to 91 um), and the tree stage's skew report still ended at one of
+its flops (latency 545.5 ps; run 13: a flop of group 19, 586.4 ps). The cause is that almost
+every bank register is behind a clock gate, and the ungated leaves lie
+around the read-way registers in the middle of the north half, so every
+spare flop that must sit on an ungated working leaf hangs on one of a few
+leaves there. The trial was stopped at its tree stage and the rule left
+as it was. Closing this needs either ungated working leaves spread over
+the bank or spare-only leaves, which the project's spare report fails
+("clocks spares only") under its reading of the specification's "clocked
+from existing leaves of each clock"; it stays open.
+
+The hold misses at FF are the source registers into the macros' write data
+(98 endpoints, -38.0 ps), against run 12's scan paths; the bank's final stage
+keeps the routed database, with no ECO round (section 12). The drop on VSS
+(1.85% at a clock buffer in the middle of the macro row) was 1.38% on run
+12; it was not traced.
+
+=====================  ====================  ====================
+Figure                 Run 12                Run 13
+=====================  ====================  ====================
+Setup (SS), sign-off   -62.2 ps              -15.2 ps
+Hold (FF), sign-off    -23.7 ps              -38.0 ps
+Hold (FF), shift       -49.4 ps              -38.0 ps
+Router markers         1,148 (one tile)      0
+DRC, LVS               fail (corner)         pass
+Port skew              245.4 ps              passes
+Clock slew (TT)        438.6 ps              768.5 ps
+Static drop            1.38% VSS             1.85% VSS
+Spare share, placed    3.01%                 2.97%
+=====================  ====================  ====================
+
+17. Not Checked (Run 13)
+========================
+
+The VSS drop's location was not compared with run 12's, and the two
+remaining setup paths were not traced past the signoff lines above. No ECO
+round ran on the bank.

@@ -491,3 +491,71 @@ The B0 top (``make gds-top-b0``: the final stage of this database on the B0
 lookup's views) reads setup -121.1 ps at SS and hold -25.4 ps at FF, within
 2.1 ps of A0. Its sign-off run was not made.
 
+
+14. Run 24: the Release Run
+===========================
+
+Run 24 is the top of the release run (``make signoff`` from a clean
+checkout), built on bank run 13 and lookup run 12, whose ``lk_`` result
+pins are now sized for 40 fF of top wire, and whose lookup-side pins sit
+24 to 104 um up the bank's east edge. Its scripts are run 23's::
+
+    cts       SS setup wns    -53.7 tns    -1969.0 hold wns      3.6
+    cts       FF setup wns    128.4 tns        0.0 hold wns    -19.9
+    groute    SS setup wns   -161.6 tns    -7597.3 hold wns   -185.0
+    repaired  SS setup wns    -81.4 tns    -4530.2 hold wns     28.1
+    repaired  FF setup wns     96.9 tns        0.0 hold wns    -12.1
+    groute    SS setup wns   -273.6 tns   -10997.6 hold wns     26.4   (routing stage)
+    final     SS setup wns   -188.2 tns    -8732.6 hold wns      5.1
+    final     FF setup wns    102.2 tns        0.0 hold wns    -41.6
+
+The detailed route ended without markers, with 1,031 um of wire on M8. The
+lookup's ``lk_`` paths are gone from the worst setup paths. The worst is now
+bank 3's ``wt_data[232]`` into the NoC request stage (-188.2 ps), through a
+hold buffer that the top's repair put on the net at global route::
+
+     1.9   16.0 1020.6 1384.8 ^ u_bank3/wt_data[232] (moire_bank)
+    27.5  638.7  345.5 1730.4 ^ hold28634/Y (HB4xp67_ASAP7_75t_R)
+    22.6  198.9  196.3 1926.7 ^ hold28108/Y (BUFx2_ASAP7_75t_R)
+                            -188.2   slack (VIOLATED)
+
+A weak hold cell drives 27.5 fF of routed wire, which its global-route
+estimate did not see, and the same cells are the six capacitance misses.
+The worst hold path at FF is bank 2's ``wt_data[29]`` into the NoC stage's
+skid register (-41.6 ps): bank 2's clock pin is reached at 169.6 ps and the
+skid register's at 580.5 ps at FF. Its whole sign-off run ended::
+
+    fail setup/func/SS: -0.18816 ns, u_bank3/wt_data[232] to u_noc_request/g_sector[3].out_data[232]$_DFF_P_/D; 207 of 14677 endpoints miss
+    fail hold/func/FF: -0.041649 ns, u_bank2/wt_data[29] to u_noc_request/g_sector[2].skid_data[29]$_DFF_P_/D; 335 of 14677 endpoints miss
+    fail hold/func/TT: -0.014646 ns, noc_fill_data[9] to u_fill/fill_data[9]$_DFF_P_/D; 68 of 14677 endpoints miss
+    fail slew/func/SS: 488 pins over; worst clock_gate_copy_245/SE 0.9552 ns (at most 0.32)
+    fail capacitance/func/SS: 6 pins over; worst hold28456/Y 28.59 fF (at most 23.04)
+    fail port_skew/func/SS/core_clk: 0.06707 ns (at most 0.05555), u_lsu_stage/g_sector[0].data_q[22]$_DFF_P_/CLK at 0.7513, mean 0.8183; 158 of 3733 port registers over
+    fail top_layer: 369 nets above M7
+    fail rule/M8.S.5: 42 of 'Min. spacing between two M8' edges ...
+    fail rule/M8.S.4: 3 of 'Min. spacing between two M8' edges ...
+    fail moire_bank: build/signoff/moire_bank/report.json says FAIL
+
+IR drop and LVS pass, and so do the bench, equivalence, mutants, coverage,
+gate-level simulation, grid, power and the SDC checks. The B0 top (the same
+database on the B0 lookup's views) reads the same figures, and its
+``levels`` item fails on bank run 13 and the B0 lookup.
+
+=========================  ====================  ====================
+Figure                     Run 23                Run 24
+=========================  ====================  ====================
+Setup (SS), sign-off       -119.0 ps             -188.2 ps
+Hold (FF), sign-off        -21.6 ps              -41.6 ps
+Slew pins (SS)             401, worst 606.7 ps   488, worst 955.2 ps
+Port skew                  passes                67.1 ps
+M8 wire                    not measured          369 nets, 1,031 um
+DRC markers (M8)           not run (run 22: 1)   45
+=========================  ====================  ====================
+
+15. Not Checked (Run 24)
+========================
+
+Why the routing stage's own global route read 190 ps worse than the
+repaired database before it was not traced, nor why the top's hold repair
+chose HB4xp67 cells for nets of 27 fF. The M8 jogs were not located on
+this run. The top's ECO stage (off the chain since run 22) did not run.

@@ -237,3 +237,31 @@ the issue is only known in the cycle of the pick. It stays open in
 ``signoff/pending``: a B0 that meets timing here needs the exclusion from a
 registered term, which the A0 netlist does not carry.
 
+
+9. Run 3 on Lookup Run 12
+=========================
+
+B0 ECO run 3 is the B0 of the release run: the same scripts on lookup run
+12 (after its ECO stage), built by ``make signoff`` from a clean checkout.
+The ECO's own lines::
+
+    Change arbiter: 6 cells
+    Change flag: 10 cells
+    Nets touched: 34, wires removed from 19
+    Detailed route violations after the B0 ECO: 0
+    B0 ECO wall time 274 s
+    final SS setup wns   -217.3 tns    -6723.5 hold wns      2.2
+    final FF setup wns    133.9 tns        0.0 hold wns    -33.3
+
+Its whole sign-off run failed on ``electrical`` alone, for a pending row
+that nothing fails under any more (A0's five slew pins are gone), and left
+``slack`` open; frozen, equivalence, the bench, coverage, mutants, LVS, DRC
+and IR drop (1.07%) pass::
+
+    fail setup/func/SS: -0.21731 ns, u_miss.record_valid[0]$_SDFFE_PN0P_/QN to u_replay.g_group[0].g_column[3].u_payload.u_macro/raddr_in[3]; 69 of 8687 endpoints
+    fail hold/func/TT: -0.022039 ns, req_partial to s0_partial$_DFF_P_/D; 2 of 8686 endpoints
+    fail hold/func/FF: -0.033866 ns, req_partial to s0_partial$_DFF_P_/D; 35 of 8686 endpoints
+
+The hold items are A0's (lookup run 12). The setup miss is the path of
+section 8, now starting at the miss records' valid bits, 33 ps worse on the
+rerouted A0 database.

@@ -356,3 +356,55 @@ at FF only.
 Run 11's shift-mode hold misses (``rst_n`` and ``fill_id`` into their
 registers) were not traced. The ECO stage did not repair the five FF slew
 pins, because its repair reads SS for slew.
+
+12. Run 12: Result Pins Loaded for the Top's Wire
+=================================================
+
+Run 12 is the lookup of the release run (``make signoff`` from a clean
+checkout). Its SDC loads the ``lk_`` result pins with 40 fF instead of 10,
+since top run 23's ``lk_`` nets carry up to 44 fF, and its implementation
+constraints repair hold against the shift mode's minimum of 0 on
+``fill_``, ``miss_ready`` and ``rst_n``. Its stages ran on six threads. The
+ECO stage and the final stage read::
+
+    routed    SS setup wns    -32.0 tns     -574.4 hold wns      7.5
+    routed    FF setup wns    127.2 tns        0.0 hold wns    -27.7
+    repaired  SS setup wns     -0.3 tns       -0.3 hold wns      7.5
+    final     SS setup wns    -21.9 tns     -208.1 hold wns      2.2
+    final     FF setup wns    134.0 tns        0.0 hold wns    -33.3
+
+The ECO's detailed route ended with no marker after nine iterations. Its
+repair reached -0.3 ps on its estimate of the changed nets, and extraction
+of the rerouted nets read -21.9 ps. Its whole sign-off run ended::
+
+    fail setup/func/SS: -0.021147 ns, l2tlb_req_ready to u_xlat.l2tlb_req_vpn[18]$_DFFE_PP_/D; 25 of 8686 endpoints miss
+    fail hold/func/TT: -0.02305 ns, req_partial to s0_partial$_DFF_P_/D; 2 of 8685 endpoints miss
+    fail hold/func/FF: -0.033868 ns, req_partial to s0_partial$_DFF_P_/D; 35 of 8685 endpoints miss
+    fail pending/slew/*: nothing fails under the pending row moire_lookup:electrical:slew/*: remove the row
+
+Every other group passes, the shift mode's hold among them (+4.7 ps at FF,
+run 11: -12.9 ps) and the slew pins, whose pending row is removed.
+
+=====================  ====================  ====================
+Figure                 Run 11                Run 12
+=====================  ====================  ====================
+Setup (SS)             -0.8 ps               -21.1 ps
+Hold (FF, func)        -22.9 ps              -33.9 ps
+Hold (FF, shift)       -12.9 ps              +4.7 ps
+Slew pins              5 at FF, 0.9 ps over  0
+Static drop            1.07%                 1.07%
+Clock slew             44.5 ps               48.7 ps
+Route markers          0                     0
+=====================  ====================  ====================
+
+``l2tlb_req_ready`` into the VPN register misses by more than on run 11
+because the ECO's estimate of its rerouted nets was 21 ps short; the
+``req_partial`` hold stays for the reason of section 8.
+
+13. Not Checked (Run 12)
+========================
+
+The rerouted nets of the ECO were not compared with their estimates net by
+net, and the ECO's hold repair, which left FF hold where the routed database
+had it, was not traced.
+

@@ -11,27 +11,28 @@ copies of the hardened data-bank partition `moire_bank` (eight
 fakeram_256x128 each), the hardened lookup partition `moire_lookup` (14
 macros) and the top `moire_l1d`, 46 macros in all.
 
-The design is **not signed off**. Every level is synthesized at full size,
-placed on its designed floorplan, routed and streamed to GDS, and every level
-has had a whole sign-off run in both modes (the top on its run 22), with
-every miss listed as open.
-The RTL was frozen at commit efe5767, and three reviewed changes followed: a
-command stage at each bank's boundary (design review I5), the write source
-sent a cycle ahead from the lookup's edge-2 registers (I6), and two more B0
-hooks in the replay queue (I7). The lookup (run 11, after its ECO) misses
-setup by 0.8 ps, hold by 23 ps at FF and slew by 0.9 ps on five pins. The
-bank (run 12) misses setup by 62 ps and hold by 24 ps at FF (49 ps in
-shift), and its
-detailed route left 1,148 markers in one corner. The top (run 23, on these
-partitions) misses setup by 119 ps and hold by 25 ps at FF in its final
-stage, with no router marker.
+The design is **not signed off**. Release 1.0 is commit 60e14f9: one `make
+signoff` from a clean checkout of it built every level of A0 and B0 to GDS
+(bank run 13, lookup run 12, top run 24, B0 ECO run 3) and ran `signoff`
+whole on each, with the project's own checks, and recorded its figures in
+`runs/signoff.csv`. No level gives SIGNOFF PASS, and every miss is listed in
+`signoff/pending` with its figure. The RTL was frozen at commit efe5767, and
+three reviewed changes followed: a command stage at each bank's boundary
+(design review I5), the write source sent a cycle ahead from the lookup's
+edge-2 registers (I6), and two more B0 hooks in the replay queue (I7).
+
+In the release run the lookup misses setup by 21 ps and hold by 34 ps at
+FF. The bank misses setup by 15 ps and hold by 38 ps at FF, and its spare
+flops, which hang on the few ungated clock leaves, see 770 ps of clock slew;
+its routing, DRC and LVS are clean. The top misses setup by 188 ps and hold
+by 42 ps at FF, and 369 of its nets jog on M8, with 45 M8 spacing markers.
 
 B0, the metal-only stepping, is a script on the routed A0 lookup (16 placed
 spares, no cell added, moved or resized, front-end layers XOR clean). It is
 equivalent to the B0 RTL and passes its testbench, coverage and mutants, and
-misses setup by 184 ps on the path that one of its three changes lengthens.
+misses setup by 217 ps on the path that one of its three changes lengthens.
 
-![Routed top level, run 23](runs/moire_l1d_final.png)
+![Routed top level, release run (top run 24)](runs/moire_l1d_final.png)
 
 ## Targets and results
 
@@ -43,18 +44,18 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS (placed, goal within 5%) | -56 ps at placement | bank -20.7 ps, lookup -4.6 ps, top +33.8 ps (-3.1 ps on global-route wires) | bank run 7, lookup run 9, top run 13 |
-| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -0.8 ps, hold -22.9 ps; bank -62.2 ps, hold -23.7 ps (-49.4 ps in shift); top -119.0 ps, hold -25.4 ps at FF (final stage) | lookup run 11 after its ECO, bank run 12 (commit 995b0a5), top run 23 |
+| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -21.1 ps, hold -33.9 ps; bank -15.2 ps, hold -38.0 ps; top -188.2 ps, hold -41.6 ps; flat timing -195.8 ps, hold -64.3 ps | release run: lookup run 12, bank run 13, top run 24 (commit 60e14f9) |
 | Throughput, sustained load hits | at least 990 lines per 1,000 cycles | 1000 | testbench `workload` |
 | Load-hit latency | at most 8 cycles | 8 | testbench `workload` |
 | Store rate against a stalling NoC | not given | 897 lines per 1,000 cycles | testbench `wt_stall` |
 | Outline | 2:1 | 591.84 x 295.92 um | top run 13 |
 | Channels between partitions | at most 10 um | 8.63, 8.65 and 9.43 um | `make utilization-report` |
 | Partition utilization at start | 56% | bank 56.1%, lookup 56.0% | bank run 4, lookup run 6 |
-| SLVT share | at most 25% of cells | bank 18.9%, lookup 10.7% (final); top 18.6% (placed) | bank run 11, lookup run 9, top run 13 |
-| Spare cells | at least 2% of cell area, within 25 um | lookup 2.28%, farthest cell 10.8 um; bank 2.38%, 14.7 um (final); top 1.98%, 118.7 um (fails) | lookup run 11, bank run 12, top run 23 |
-| Static IR drop | 1.5% per level | lookup 1.07%; bank 1.38%; top passes (run 22) | lookup run 11, bank run 12, top run 22 |
-| DRC and LVS | no error beyond a stock block's | lookup passes; bank fails in one corner (1,148 router markers, 164 DRC markers, 58 shorts); top run 22: one M8 marker, 152 nets with M8 jogs | lookup run 11, bank run 12 |
-| B0 change | under 30 gates a change from placed spares, nothing added, moved or remastered, front-end layers XOR clean | 6 and 10 cells (with one flop), frozen passes (0 added, moved, resized, removed), 14 layers XOR clean; equivalent to the B0 RTL | B0 ECO run 2 |
+| SLVT share | at most 25% of cells | bank 17.96%, lookup 9.73% (final); top 9.36% (final) | release run (commit 60e14f9) |
+| Spare cells | at least 2% of cell area, within 25 um | lookup 2.28%, farthest cell 11.3 um; bank 2.38%, 19.4 um (final); top 1.895%, 119.4 um (fails), 75 of 132 flops on working leaves | release run (commit 60e14f9) |
+| Static IR drop | 1.5% per level | lookup 1.07%; bank 1.85% on VSS (fails); top 1.42% | release run (commit 60e14f9) |
+| DRC and LVS | no error beyond a stock block's | lookup and bank pass; top: LVS passes, 45 M8 spacing markers at 369 nets that jog on M8 (1,031 um) | release run (commit 60e14f9) |
+| B0 change | under 30 gates a change from placed spares, nothing added, moved or remastered, front-end layers XOR clean | 6 and 10 cells (with one flop), frozen passes (0 added, moved, resized, removed); equivalent to the B0 RTL; 14 front-end and local-interconnect layers XOR clean | B0 ECO run 3 (commit 60e14f9) |
 
 Cell counts at the first synthesis, against the specification's estimates:
 bank 27,349 logic cells (20,000), lookup 19,809 at a replay depth of 24
@@ -76,33 +77,38 @@ Closed:
   `eco/`, the testbench under `MOIRE_B0`, the spare-cell ECO on the routed A0
   lookup, its frozen, equivalence, XOR and spare-placement checks, and the
   hand-off of both steppings (`make handoff`, the Integration Notes).
-- The lookup of record, run 11 after its ECO stage, misses only by
-  picoseconds (`runs/moire_lookup_route.rst`, section 10).
+- Bank run 13 routes, passes DRC and LVS, and its port skew passes
+  (`runs/moire_bank_route.rst`, section 16).
 
-Open (every item is in `signoff/pending` with its figure):
-- Lookup run 11: setup -0.8 ps on `l2tlb_req_ready`, hold -22.9 ps at FF on
-  `req_partial` (its budget window leaves no room for delay), five slew pins
-  0.9 ps over at FF.
-- Bank run 12 (`runs/moire_bank_route.rst`, section 14): setup -55.5 ps and
-  hold -23.7 ps at FF in its final stage, and 1,148 router markers in the
-  corner where the `lk_` pins landed, beside the south edge's lane pins. The
-  next run holds those pins to the middle of the edge.
-- Top run 23 (`runs/moire_l1d_route.rst`, section 11): setup -119.0 ps (the
-  lookup's `lk_` outputs drive 33 fF of top wire through port buffers sized
-  for 10 fF) and -100.8 ps on `noc_req_ready` into the NoC stage's
-  clock-gate enables, hold -25.4 ps at FF. Its whole sign-off run was not
-  made; its timing groups ran (every clock item passes, 401 scan-enable slew
-  pins), and run 22's figures stand for DRC, IR drop and M8 jogs. Its spare
-  report fails (1.98%, 118.7 um to hold buffers in the channels). The own
-  checks on the final databases otherwise pass (scan shift, clock trees,
-  SLVT share, utilization, the six B0 hooks).
-- B0 ECO run 2: setup -184 ps where the candidate gate (design review I7)
+Open (every item is in `signoff/pending` with its figure; the release run of
+commit 60e14f9 gave each figure):
+- Lookup run 12 (`runs/moire_lookup_route.rst`, section 12): setup
+  -21.1 ps on `l2tlb_req_ready` (its ECO estimated -0.3 ps), hold -33.9 ps
+  at FF on `req_partial`, whose budget window leaves no room for delay.
+- Bank run 13: setup -15.2 ps (`rst_n` into the lane registers), output
+  setup -4.9 ps, hold -38.0 ps at FF (source registers into the macros'
+  write data) and in shift (`fill_data`, kept at its functional minimum in
+  repair); 85 spare flops hang on the few ungated leaves, so 32 of them miss
+  the minimum pulse width and the clock slew reads 768.5 ps; static drop
+  1.85% on VSS; one capacitance pin.
+- Top run 24 (`runs/moire_l1d_route.rst`, section 14): setup -188.2 ps (bank
+  `wt_data` into the NoC request stage through weak hold cells on long
+  nets), hold -41.6 ps at FF, 488 slew pins at the copied clock gates' scan
+  enables, six capacitance pins, port skew 67.1 ps at the LSU stage, 369
+  nets on M8 with 45 M8 spacing markers, and the `levels` item, which needs
+  the partitions to pass.
+- B0 ECO run 3: setup -217.3 ps where the candidate gate (design review I7)
   puts the replay issue in front of the payload macros' read address.
-- Flat timing of bank run 12, lookup run 11 and top run 23 (`make
-  flat-timing FINAL=1`): setup -126.3 ps, hold -31.2 ps at FF, within 7 and
-  10 ps of the top's run on the views; the write-through ready loop arrives
-  49 to 89 ps past its budget.
-- Release 1.0: no `make signoff` from a clean checkout has run yet.
+- Flat timing of the release run (`make flat-timing FINAL=1`): setup
+  -195.8 ps at SS, hold -64.3 ps at FF in func and -38.6 ps in shift; the
+  write-through ready loop arrives at 568.5 and 592.8 ps on banks 0 and 2
+  against its 560 ps budget.
+- The own spare report of the top (run 24): 1.895% of cell area, the
+  farthest logic cell 119.4 um from a group, 75 of 132 spare flops on leaves
+  of working registers. Every other own check of the release run passes:
+  scan shift through every chain of every level, clock trees, SLVT share
+  (bank 17.96%, lookup 9.73%, top 9.36%), utilization, the B0 hooks, the B0
+  layer XOR (`runs/b0_xor.txt`) and the spare listing of every level.
 
 ## Building
 
