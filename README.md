@@ -145,7 +145,7 @@ the kit has one set of extraction rules), the `func` and `shift` SDC and the
 routed database, with a `MANIFEST` of checksums and a note that names the run
 and commit of every file. `make handoff-a0` and `make handoff-b0` collect one
 stepping, the B0 lookup and top from the folders that `B0_LOOKUP_BUILD` and
-`B0_TOP_BUILD` name. A missing file fails the collection. What the views
+`B0_TOP_BUILD` name. A missing file fails the collection. The notes of the release run's hand-off, written by `tests/handoff/collect.sh`, are committed as `runs/handoff_A0.txt` and `runs/handoff_B0.txt`. What the views
 model, and the pins, clocks, budgets, resets, power and scan chains, are in
 the Moire-L1D Integration Notes.
 
