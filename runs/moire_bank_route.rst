@@ -801,6 +801,33 @@ Static drop            1.38% VSS             1.85% VSS
 Spare share, placed    3.01%                 2.97%
 =====================  ====================  ====================
 
+After the release run, the ECO stage (``make eco-bank``, off the bank's
+chain since run 11) ran on run 13's routed database as a trial, and the
+final stage's script extracted its result into a folder of its own. Its
+detailed route ended with no marker, and it repaired every hold endpoint,
+but setup moved from -15.7 to -49.4 ps on extraction::
+
+    routed    SS setup wns    -32.3 tns     -392.9 hold wns     14.6
+    routed    FF setup wns    176.1 tns        0.0 hold wns    -38.0
+    repaired  SS setup wns      0.6 tns        0.0 hold wns     14.6
+    repaired  FF setup wns    181.1 tns        0.0 hold wns      5.0
+    extracted SS setup wns    -49.4 tns     -142.8 hold wns     14.8
+    extracted FF setup wns    134.6 tns        0.0 hold wns      2.7
+
+    Startpoint: fill_slot (input port clocked by core_clk)
+    Endpoint: u_fill_buffer.gen_slot[1].gen_group[1].u_icg.u_icg
+     4   23.8   15.4   39.9 1166.8 v load_slew16001/Y (BUFx16f_ASAP7_75t_R)
+     4   28.5   24.2  118.1 1284.9 v wire16000/Y (BUFx16f_ASAP7_75t_R)
+                             -49.4   slack (VIOLATED)
+
+(The ``routed`` lines are timed with the implementation constraints, whose
+minimums and free scan enable differ from the functional SDC of the final
+stage.) The worst path is again a slot input into the fill buffer's clock
+gates, through 118 ps of rerouted wire. The bank's final stage keeps the
+routed database; the trial shows that hold at FF closes by ECO on this
+database, and that the clock-gate enable paths are what a bank ECO must
+leave alone or guard.
+
 17. Not Checked (Run 13)
 ========================
 
