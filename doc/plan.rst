@@ -739,6 +739,19 @@ The rules below hold at every level, in A0 and in B0.
 * Every timing exception has a written reason, and there are no blanket false
   paths.
 
+An existing leaf is read as a leaf of the clock's tree as built in A0, so that
+B0 changes no clock net: ungated, from a clock port of the level, and at the
+tree's leaf level. Such a leaf clocks working registers, or else the tree
+builder built it for spare flops alone and drives it from a tree net that
+clocks no register itself. A spare flop joins a leaf of working registers
+when one of that leaf's sinks lies within 20 um; farther away it keeps its
+own leaf. The bank's only ungated working registers stand around the
+read-way registers, and with every spare flop moved onto their leaves one
+leaf carried 52 spares over 150 um, with 768.5 ps of clock slew and 32
+pulse-width misses (bank run 13). A net hung below a leaf for spares, a
+buffer added after the tree, or a leaf behind a clock gate fails the spare
+report.
+
 A spare group of two scan flops, four NAND2, four NOR2, two AOI22 and two
 inverters takes about 1.45 um². A square grid of groups at a pitch of 35 um
 keeps every point within 25 um of a group. The count that each level needs is

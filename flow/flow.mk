@@ -235,7 +235,8 @@ views-$(2): final-$(2)
 	  $(BUILD)/$(1)/8_final.odb $(BUILD)/$(1)/8_final.spef flow/scripts/load.tcl flow/scripts/block_lef.tcl flow/scripts/views.tcl \
 	  flow/scripts/view_arcs.tcl \
 	  constraints/$(1).func.sdc, \
-	  $(foreach corner,SS TT FF,$(BUILD)/$(1)/routed_views/$(1)_$(corner).lib) $(BUILD)/$(1)/routed_views/$(1).lef, \
+	  $(foreach corner,SS TT FF,$(BUILD)/$(1)/routed_views/$(1)_$(corner).lib $(BUILD)/$(1)/routed_views/$(1)_$(corner).insertion) \
+	  $(BUILD)/$(1)/routed_views/$(1).lef, \
 	  mkdir -p $(BUILD)/$(1)/routed_views && \
 	  grep -v -e "^set_driving_cell" -e "^set_load" constraints/$(1).func.sdc > $(BUILD)/$(1)/routed_views/$(1).views.sdc && \
 	  $(foreach corner,SS TT FF,$$(call stage_env,$(1)) CORNER=$(corner) INPUT_DB=$(BUILD)/$(1)/8_final.odb \
@@ -248,7 +249,8 @@ cts-views-$(2): cts-$(2)
 	$$(call stage,$(1),cts_views, \
 	  $(BUILD)/$(1)/6_cts.odb flow/scripts/load.tcl flow/scripts/block_lef.tcl flow/scripts/views.tcl \
 	  flow/scripts/view_arcs.tcl constraints/$(1).func.sdc, \
-	  $(foreach corner,SS TT FF,$(BUILD)/$(1)/cts_views/$(1)_$(corner).lib) $(BUILD)/$(1)/cts_views/$(1).lef, \
+	  $(foreach corner,SS TT FF,$(BUILD)/$(1)/cts_views/$(1)_$(corner).lib $(BUILD)/$(1)/cts_views/$(1)_$(corner).insertion) \
+	  $(BUILD)/$(1)/cts_views/$(1).lef, \
 	  mkdir -p $(BUILD)/$(1)/cts_views && \
 	  grep -v -e "^set_driving_cell" -e "^set_load" constraints/$(1).func.sdc > $(BUILD)/$(1)/cts_views/$(1).views.sdc && \
 	  $(foreach corner,SS TT FF,$$(call stage_env,$(1)) CORNER=$(corner) INPUT_DB=$(BUILD)/$(1)/6_cts.odb \

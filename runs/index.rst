@@ -52,6 +52,11 @@ moire_bank       13e  groute       -116.6     -375       -9.8      0            
 moire_bank       13   cts          +8.9       0          +0.7      n/a              n/a    260.55 x 108.27
 moire_bank       13   groute       -33.1      -67        -34.7     0                n/a    260.55 x 108.27
 moire_bank       13   final        -15.7      -27        -38.0     0                0      260.55 x 108.27
+moire_bank       14   cts          +13.5      0          +5.6      n/a              n/a    260.55 x 108.27
+moire_bank       14   groute       -16.2      -18        -17.4     0                n/a    260.55 x 108.27
+moire_bank       14   final        -21.7      -271       -24.1     0                0      260.55 x 108.27
+moire_bank       15a  groute       -92.0      -11,975    -102.2    0                n/a    260.55 x 108.27
+moire_bank       15   final        -90.1      -7,652     -99.4     0                0      260.55 x 108.27
 moire_lookup     1    placed       -87.7      -2,523     +22.3     0.10             n/a    see record
 moire_lookup     2    placed       -161.1     -347       +12.4     0.10             n/a    see record
 moire_lookup     3    placed       -159.6     -258       +12.3     0.10             n/a    see record
@@ -73,6 +78,9 @@ moire_lookup     11   final        -1.3       -2         -23.2     0            
 moire_lookup     12   cts          +3.4       0          -46.5     n/a              n/a    51.138 x 226.53
 moire_lookup     12   groute       -0.8       -1         -31.8     0                n/a    51.138 x 226.53
 moire_lookup     12   final        -21.9      -208       -33.3     0                0      51.138 x 226.53
+moire_lookup     13   groute       +2.6       0          -35.5     0                n/a    51.138 x 226.53
+moire_lookup     13   final        -25.8      -352       -33.5     0                0      51.138 x 226.53
+moire_lookup     14a  groute       -66.3      -125       -35.5     0                n/a    51.138 x 226.53
 moire_l1d        1    placed       n/a        n/a        n/a       20,000           n/a    594.54 x 297.27
 moire_l1d        2    placed       -710.5     -11,613    +12.3     20,000           n/a    591.84 x 295.92
 moire_l1d        3    placed       -476.3     -5,788     +12.2     20,000           n/a    591.84 x 295.92
@@ -114,6 +122,11 @@ moire_l1d        23   final        -119.0     -7,508     -25.4     0            
 moire_l1d        24   cts          -53.7      -1,969     -19.9     n/a              n/a    591.84 x 295.92
 moire_l1d        24   groute       -81.4      -4,530     -12.1     0                n/a    591.84 x 295.92
 moire_l1d        24   final        -188.2     -8,733     -41.6     0                0      591.84 x 295.92
+moire_l1d        25a  groute       -96.4      -6,583     -23.5     0                n/a    591.84 x 295.92
+moire_l1d        25c  groute       -83.1      -3,278     -10.2     0                n/a    591.84 x 295.92
+moire_l1d        25   cts          -40.9      -955       -19.6     n/a              n/a    591.84 x 295.92
+moire_l1d        25   groute       -86.4      -4,448     -10.5     0                n/a    591.84 x 295.92
+moire_l1d        25   final        -85.7      -2,941     -41.9     0                0      591.84 x 295.92
 moire_lookup_b0  3    final        -217.3     -6,724     -33.3     n/a              0      51.138 x 226.53
 moire_l1d_b0     24   final        -188.2     -8,731     -41.6     n/a              0      591.84 x 295.92
 ===============  ===  ===========  =========  =========  ========  ===============  =====  ===================

@@ -559,3 +559,67 @@ Why the routing stage's own global route read 190 ps worse than the
 repaired database before it was not traced, nor why the top's hold repair
 chose HB4xp67 cells for nets of 27 fF. The M8 jogs were not located on
 this run. The top's ECO stage (off the chain since run 22) did not run.
+
+16. Run 25: Insertion From the Views, Scan-Enable Groups, Hold Cells
+====================================================================
+
+Three causes of run 24's misses were read from its databases and sign-off:
+
+* The worst setup path (-188.2 ps) ran from bank 3's ``wt_data[232]``
+  through ``hold28634`` (HB4xp67) and ``hold28108`` (BUFx2) to the NoC
+  request stage. The two cells stood at (375.8, 165.0) and (327.0, 219.8)
+  um, with the driver pin at x 330 and the loads at (375.7, 281.6): 110
+  hold cells of the ``wt_data`` strings up the 8.6 um channel east of the
+  lookup had been legalized 20 to 53 um out of their nets' boxes, along
+  the channel between the south and north banks. At FF the path kept
+  180 ps more hold than it needed.
+* The 488 slew pins at SS were the scan enables of copied clock gates:
+  the tree stage copies a gate once a leaf, and every copy's SE joins its
+  gate's net, so one net ran 147 um along the south strip from one
+  BUFx16f to 28 gates (955 ps).
+* The top balanced each partition at the midpoint of its view's earliest
+  and latest clock-tree arc. That read the bank 44 ps (SS) and 75 ps (FF)
+  later than its register mean, because of the spare flops on long
+  leaves, and the top's registers were clocked 55 to 80 ps after the
+  banks' at FF: bank 3's registers at 483 ps against 564 ps in the north
+  strip, which is what the ``wt_data`` hold strings paid for.
+
+Run 25 takes each partition's mean register clock arrival from its views
+(bank run 14: 446.06 ps at SS, 297.00 ps at FF; lookup run 13: 224.68 ps
+and 150.42 ps), splits every clock-gate scan-enable net into groups at most
+30 um across, each driven by a BUFx4f at its centre, and after the hold
+repair's legalization repairs slew and load on the legalized placement,
+repairs hold again (margin 15 ps) and legalizes once more. Three trials
+from run 24's tree came first, on the release's partitions:
+
+=====  ==========================================  =================  =================
+Trial  Change at global route                       Repaired (SS/FF)   Routing-stage GR
+=====  ==========================================  =================  =================
+25a    every wire cut at 100 um                     -96.4 / -23.5 ps   stopped at GR
+25b    scan-enable groups, slew repair after        -83.1 / -54.1 ps   not run
+25c    as 25b, and a second hold round              -83.1 / -10.2 ps   -95.9 ps (SS)
+=====  ==========================================  =================  =================
+
+Trial 25a added 6,433 and then 3,855 buffers, and its routing stage's
+global route was still removing overflow after 28 rounds when it was
+stopped. In 25b the slew repair after legalization took FF hold from
+-10.2 to -54.1 ps, which the second hold round of 25c gave back. The trials
+used means read in sign-off's timing sessions of the release (bank 425.2
+and 268.8 ps, lookup 261.6 and 163.6 ps), which differ from the views'
+own; the figures judge the global-route changes only. Run 25 itself ran
+its tree, global-route, routing and final stages with the stage commands
+of ``make final-top`` and their pinned thread counts (4, 6, 12 and 8), on
+bank run 14 and lookup run 13.
+
+    Clock balance: u_bank0 at 1162.0 ps, 149.1 ps before the latest, 6 pads
+    Clock balance: u_lookup at 1181.9 ps, 129.1 ps before the latest, 5 pads
+    Clock-gate scan-enable nets: 16, group buffers: 47
+    Hold cells more than 20 um outside their nets: 1
+    cts       SS setup wns    -40.9 tns    -954.8   FF hold wns    -19.6
+    repaired2 SS setup wns    -86.4 tns   -4447.9   FF hold wns    -10.5
+    groute    SS setup wns    -99.8 tns   -4909.6   FF hold wns    -29.3   (routing stage)
+    final     SS setup wns    -85.7 tns   -2940.5   FF hold wns    -41.9
+
+Run 24's routing stage read -273.6 ps at its own global route and -188.2 ps
+at the final stage; run 25 reads -99.8 ps and -85.7 ps. After its hold
+repair the top held 4,736 delay cells, against 5,962 in run 24.

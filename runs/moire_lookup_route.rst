@@ -408,3 +408,31 @@ The rerouted nets of the ECO were not compared with their estimates net by
 net, and the ECO's hold repair, which left FF hold where the routed database
 had it, was not traced.
 
+
+14. Run 13: Spare Leaves and Insertion Delay
+============================================
+
+Run 13 repeats run 12's stages from the tree on with the new spare rule
+of the tree script (a spare flop joins a working leaf only within 20 um)
+and views that also carry the mean register clock arrival behind ``clk``
+(224.68 ps at SS, 150.42 ps at FF, 177.16 ps at TT). All of the lookup's
+spare flops already stood on working leaves, so the tree script moved
+none. Its final stage read -25.8 ps of setup at SS and -33.5 ps of hold
+at FF before the ECO stage, and sign-off (``signoff run
+signoff/moire_lookup.toml``, own output folder) read the same figures as
+run 12: setup -21.1 ps (``l2tlb_req_ready`` into the VPN register, 25
+endpoints), hold -33.9 ps at FF (35 endpoints) and -23.1 ps at TT
+(``req_partial`` into ``s0_partial``). The verdict is OPEN: every failing
+item is on the pending list.
+
+A first attempt (14a) added a step after global route's second hold
+repair that put one HB1xp67 delay cell a round on the first pin of each
+hold path, counted from its launching register, through which every path
+kept at least 65 ps of setup slack. It took 753 cells for 847 endpoints
+under 15 ps and left the 99 worst, the ``req_partial`` and L2 TLB inputs,
+without a pin; setup after the second round fell from +2.6 to -66.3 ps at
+SS, with FF hold still at -35.5 ps. The attempt was stopped before
+detailed routing, and the step was taken out of the flow. The worst
+input paths have 45 ps and 60 ps of negative minimum budget
+(``req_*``, ``l2tlb_*``) against setup budgets that leave no room for the
+delay, so their fix lies in the port budgets, which were not derived again.

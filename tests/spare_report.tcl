@@ -168,10 +168,51 @@ foreach inst $registers {
   }
 }
 
-# A leaf net also clocks registers other than spares. The flow puts every
-# spare flop on an ungated leaf, so a clock gate on the way is a miss.
+# A spare flop hangs on a leaf of its clock's tree as built in A0, so that
+# B0 changes no clock net: ungated, from a clock port of the level, and at
+# the tree's leaf level. A leaf clocks working registers, or else, built by
+# the tree builder for spares alone, hangs (through the leaf balance's chain
+# of single buffers, if any) from a branching tree net that clocks no
+# register itself. A net hung below a leaf, as a buffer added for the spares
+# on a working leaf would be, fails, as does one behind a clock gate.
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"
+        && [[$load getMaster] isSequential] && ![clock_gate $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc below_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set pins [buffer_pins [$driver getInst]]
+    if {![llength $pins] || [set net [[lindex $pins 0] getNet]] eq "NULL"} {
+      return 0
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {[clocks_registers $net]} {
+      return 1
+    }
+    if {$loads > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 array unset flop_miss
 array unset group_clocks
+set spare_leaves {}
 foreach inst $spare_flops {
   regexp {^spare(\d+)_} [$inst getName] -> group
   set net [[$inst findITerm CLK] getNet]
@@ -188,12 +229,17 @@ foreach inst $spare_flops {
       incr others
     }
   }
+  set below_leaf 0
+  if {$others == 0} {
+    dict set spare_leaves [$net getName] 1
+    set below_leaf [below_leaf $net]
+  }
   if {$port eq "" || $port ni $level_clocks} {
     set flop_miss($inst) "net [$net getName] comes from no clock port of the level"
   } elseif {$gated} {
     set flop_miss($inst) "net [$net getName] is behind a clock gate"
-  } elseif {$others == 0} {
-    set flop_miss($inst) "net [$net getName] clocks spares only"
+  } elseif {$below_leaf} {
+    set flop_miss($inst) "net [$net getName] clocks spares only, hung below a leaf"
   }
   lappend group_clocks($group) $port
 }
@@ -298,6 +344,7 @@ puts ""
 puts [format "Level %s: %d groups, %.1f um2 of spares in %.1f um2 of cells, clocks %s" \
         $level [llength $groups] $spare_area [expr {$spare_area + $logic_area}] [join $level_clocks ", "]]
 puts [format "Farthest logic cell: %s" $reach_cell]
+puts [format "Leaves that clock spare flops only: %d" [dict size $spare_leaves]]
 puts ""
 puts [format "%-28s %-14s %-14s %s" check figure limit result]
 set failed {}

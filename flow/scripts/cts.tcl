@@ -154,10 +154,21 @@ foreach entry $macro_clock_pins {
 # -----------------------------------------------------------------------------
 
 # The tree builder clusters sinks by place, so a spare group's flops often
-# formed a leaf of their own (91 of 110 on bank run 10). A B0 change may only
-# take a spare flop from a leaf that already clocks working registers, so
-# each such flop moves to the nearest of those, and a leaf buffer left
-# without a load is removed.
+# formed a leaf of their own (91 of 110 on bank run 10). Such a flop joins the
+# nearest leaf that clocks working registers when one of that leaf's sinks
+# lies within 20 um, and a leaf buffer left without a load is removed.
+# The sinks counted include spares that joined before, so the reach can
+# chain: one leaf took 23 spares over 89 um, with 145.9 ps of clock slew
+# (bank run 14). Counting working sinks only gave a tree whose read-clock
+# branch arrived 145 ps after the command registers at FF (-99.4 ps of hold,
+# bank run 15, not traced), so the chain stays an open miss.
+# Farther away it keeps the tree builder's leaf, an ungated leaf at the same
+# depth as the working ones and built in A0, so that B0 still changes no
+# clock net. Moving every spare flop onto a working leaf hung 52 spares
+# spread over 150 um on one leaf in the bank, whose only ungated working
+# registers stand around the read-way registers: 768.5 ps of clock slew and
+# 32 pulse-width misses (bank run 13).
+set spare_join_limit [ord::microns_to_dbu 20.0]
 proc working_leaf {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -171,6 +182,7 @@ proc working_leaf {net} {
 }
 
 set moved_spares 0
+set kept_spares  0
 set emptied      {}
 foreach clock [all_clocks] {
   set port  [get_full_name [lindex [get_property $clock sources] 0]]
@@ -206,6 +218,10 @@ foreach clock [all_clocks] {
         }
       }
     }
+    if {$best_distance > $spare_join_limit} {
+      incr kept_spares
+      continue
+    }
     $clock_pin connect $best_net
     dict set emptied [$old_net getName] $old_net
     incr moved_spares
@@ -225,7 +241,8 @@ dict for {name net} $emptied {
   odb::dbNet_destroy $net
   incr removed_leaves
 }
-puts "Spare flops moved to working leaves: $moved_spares, leaf buffers removed: $removed_leaves"
+puts "Spare flops moved to working leaves: $moved_spares, kept on their own leaves: $kept_spares,\
+  leaf buffers removed: $removed_leaves"
 
 global_connect
 

@@ -30,6 +30,15 @@ if {$corner eq "SS"} {
   write_block_lef $views/$level.lef
 }
 
+# The mean clock arrival of the level's registers behind its clk pin, in ps,
+# which the top balances against. The view's own clock-tree arcs give only
+# the earliest and latest sinks, and their midpoint read 59 ps above the
+# registers' mean at FF, where 144 spare flops on long leaves set the latest
+# (bank run 13).
+set insertion_file [open $views/${level}_$corner.insertion w]
+puts $insertion_file [format "%.2f" [mean_clock_arrival core_clk $corner]]
+close $insertion_file
+
 # -----------------------------------------------------------------------------
 # Models
 # -----------------------------------------------------------------------------

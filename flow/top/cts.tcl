@@ -499,16 +499,16 @@ foreach side {south north} {
 # Partition clock chains
 # -----------------------------------------------------------------------------
 
-# Mean of the earliest and latest register clock arrival inside a partition,
-# at SS, from its view.
+# Mean register clock arrival inside a partition behind its clk pin, at SS,
+# as its views stage wrote it.
 proc insertion {partition} {
-  set file [open $::env(PARTITIONS_DIR)/$partition/$::env(VIEWS)/${partition}_SS.lib]
-  set text [read $file]
+  set file [open $::env(PARTITIONS_DIR)/$partition/$::env(VIEWS)/${partition}_SS.insertion]
+  set value [string trim [read $file]]
   close $file
-  set pin [string range $text [string first {pin("clk")} $text] end]
-  regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $pin -> early
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $pin -> late
-  expr {($early + $late) / 2.0}
+  if {![string is double -strict $value]} {
+    error "$partition insertion at SS is not a number: '$value'"
+  }
+  return $value
 }
 
 # Clock arrival at SS in ps.

@@ -176,18 +176,16 @@ proc strip_registers {net} {
   return $found
 }
 
-# Mean of a partition's earliest and latest register clock arrival, in ps,
-# from its view at one corner.
+# Mean register clock arrival inside a partition behind its clk pin, in ps,
+# at one corner, as its views stage wrote it.
 proc insertion {partition corner} {
-  set file [open $::env(PARTITIONS_DIR)/$partition/$::env(VIEWS)/${partition}_$corner.lib]
-  set text [read $file]
+  set file [open $::env(PARTITIONS_DIR)/$partition/$::env(VIEWS)/${partition}_$corner.insertion]
+  set value [string trim [read $file]]
   close $file
-  set pin [string range $text [string first {pin("clk")} $text] end]
-  if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $pin -> early]
-      || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} $pin -> late]} {
-    error "$partition view at $corner has no clock tree path on clk"
+  if {![string is double -strict $value]} {
+    error "$partition insertion at $corner is not a number: '$value'"
   }
-  expr {($early + $late) / 2.0}
+  return $value
 }
 
 proc pin_arrival {iterm} {
@@ -282,6 +280,71 @@ dict for {name group} $groups {
 # run 19). Hold repair stops with an error at its buffer limit and keeps
 # what it has inserted by then.
 est::set_parasitics_src placement
+
+# The tree stage copies each clock gate once a leaf, and every copy's scan
+# enable joins its gate's net: one net then ran 147 um along the south strip
+# from one BUFx16f to 28 gates, which the estimate passed and the routed net
+# read at 955 ps of slew (top run 24, 488 slew misses, all at SE pins).
+# Cutting every wire at 100 um instead put 10,300 buffers into the strips
+# (top run 25a). Each scan-enable net of the clock gates is therefore split
+# into groups at most 30 um across, each driven by a buffer at its centre.
+proc split_enable_net {net span} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
+    }
+  }
+  set groups 0
+  set loads [lsort -real -index 0 $loads]
+  while {[llength $loads]} {
+    lassign [lindex $loads 0] first_x first_y
+    set group {}
+    set rest  {}
+    foreach load $loads {
+      if {[lindex $load 0] - $first_x <= $span && abs([lindex $load 1] - $first_y) <= $span} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set loads $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins  {}
+    foreach load $group {
+      set sum_x [expr {$sum_x + [lindex $load 0]}]
+      set sum_y [expr {$sum_y + [lindex $load 1]}]
+      set iterm [lindex $load 2]
+      lappend pins [get_pins "[[$iterm getInst] getName]/SE"]
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins \
+      -location [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] \
+      -buffer_name scan_enable_group -net_name scan_enable_group_net
+    incr groups
+  }
+  return $groups
+}
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict incr enable_nets [$net getName]
+    }
+  }
+}
+set enable_groups 0
+dict for {name count} $enable_nets {
+  set net [$block findNet $name]
+  set box [$net getTermBBox]
+  if {$count >= 4 && [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > 30.0} {
+    incr enable_groups [split_enable_net $net 30.0]
+  }
+}
+puts "Clock-gate scan-enable nets: [dict size $enable_nets], group buffers: $enable_groups"
+
 repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 400 -verbose
 # The kit's delay cells (HB*xp67) serve hold only: barred with the other
@@ -303,6 +366,63 @@ puts "Delay cells after hold repair: $delay_cells"
 # (signal 11 in addDirtyNet, top runs 18 and 19), so the routing stage
 # routes the repaired placement globally in a session of its own.
 detailed_placement -max_displacement {40 40}
+
+# Hold cells that the legalizer moves far from their nets drive the detour
+# themselves. In top run 24, 110 delay cells of the wt_data strings up the
+# 8.6 um channel east of the lookup spilled 20 to 53 um along the channel
+# between the south and north banks; one HB4xp67 then drove 27.5 fF at
+# 639 ps of slew, the worst setup path (-188.2 ps) and six of the capacitance
+# misses, while its path kept 180 ps more hold than it needed. Their count is
+# logged, and slew and load are repaired on the legalized placement.
+proc far_hold_cells {limit} {
+  set far 0
+  foreach inst [$::block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [[$other getInst] getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set out_x [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs])}]
+    set out_y [expr {max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
+    if {[ord::dbu_to_microns [expr {$out_x + $out_y}]] > $limit} {
+      incr far
+    }
+  }
+  return $far
+}
+puts "Hold cells more than 20 um outside their nets: [far_hold_cells 20.0]"
+repair_design -slew_margin 10 -cap_margin 10
+report_corner_slack legalized
+
+# That repair buffers and sizes the far hold cells' nets and takes back some
+# of their delay (FF hold from -10.2 to -54.1 ps, top run 25b), so a second
+# hold round follows, and the new cells are legalized with the rest.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
+if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 20 -verbose} message]} {
+  puts "Second hold repair stopped: $message"
+}
+set_dont_use [get_lib_cells HB*xp67_ASAP7*]
+detailed_placement -max_displacement {40 40}
+puts "Hold cells more than 20 um outside their nets, after the second round: [far_hold_cells 20.0]"
+report_corner_slack repaired2
+
 check_placement -verbose
 report_design_area
 

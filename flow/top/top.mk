@@ -101,7 +101,8 @@ TOP_FINAL_VIEWS_DIR ?= routed_views
 TOP_LAYOUT_ENV  = $(TOP_ENV) VIEWS=$(TOP_VIEWS_DIR)
 TOP_FINAL_ENV   = $(TOP_ENV) VIEWS=$(TOP_FINAL_VIEWS_DIR)
 top_views       = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(1)/$(level).lef \
-                    $(foreach corner,SS FF,$(BUILD)/$(level)/$(1)/$(level)_$(corner).lib))
+                    $(foreach corner,SS FF,$(BUILD)/$(level)/$(1)/$(level)_$(corner).lib \
+                      $(BUILD)/$(level)/$(1)/$(level)_$(corner).insertion))
 TOP_STAGE_VIEWS = $(call top_views,$(TOP_VIEWS_DIR))
 
 # Thread counts of the top's layout stages, pinned so that a rebuild repeats

@@ -1,5 +1,5 @@
 # =============================================================================
-# spare_dedicated_clock.tcl : spare flops of one group on their own clock net
+# spare_dedicated_clock.tcl : spare flops of one group hung below a leaf
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -12,9 +12,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A buffer next to the group drives a net that clocks these flops alone.
+# A buffer next to the group, driven from the leaf of a working register,
+# drives a net that clocks these flops alone: a level below a leaf.
 set first  [lindex $flops 0]
-set source [[$first findITerm CLK] getNet]
+set source ""
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {[[$inst getMaster] isSequential] && ![string match spare* [$inst getName]]
+      && [$inst findITerm GCLK] eq "NULL" && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    set source [$clock getNet]
+    break
+  }
+}
+if {$source eq ""} {
+  error "no working register with a clock net"
+}
 set net    [odb::dbNet_create $block spare0_dedicated_clock]
 set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] dedicated_clock_buffer]
 $buffer setLocation {*}[$first getLocation]
