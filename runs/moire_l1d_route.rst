@@ -623,3 +623,51 @@ bank run 14 and lookup run 13.
 Run 24's routing stage read -273.6 ps at its own global route and -188.2 ps
 at the final stage; run 25 reads -99.8 ps and -85.7 ps. After its hold
 repair the top held 4,736 delay cells, against 5,962 in run 24.
+
+Sign-off on run 25 (``signoff run signoff/moire_l1d.toml``, own output
+folder), with bank run 14 and lookup run 13::
+
+    fail setup/func/SS: -0.089489 ns, noc_req_ready to u_noc_request/g_sector[1].u_out_data_icg/u_icg/ENA; 147 of 14677 endpoints miss
+    fail hold/func/FF: -0.041866 ns, u_bank2/lane_data[797] to u_response/g_group[3].data_q[29]$_DFF_P_/D; 208 of 14677 endpoints miss
+    fail slew/func/SS: 232 pins over; worst wire8751/A 0.5366 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.069282 ns (at most 0.05555), u_response/g_group[1].data_q[216]$_DFF_P_/CLK at 0.8784, mean 0.8091
+    fail top_layer: 240 nets above M7
+    fail rule/M8.S.5: 15 ... fail rule/M8.S.4: 3
+    SIGNOFF FAIL moire_l1d (not signed off): 23 passed; failed: clocks, electrical, record; open: routing, drc, slack, levels
+
+=========================  ====================  ====================
+Figure                     Run 24 (release)      Run 25
+=========================  ====================  ====================
+Setup (SS), sign-off       -188.2 ps, 207 ends   -89.5 ps, 147 ends
+Hold (FF), sign-off        -41.6 ps, 335 ends    -41.9 ps, 208 ends
+Slew pins (SS)             488, worst 955.2 ps   232, worst 536.6 ps
+Capacitance pins           6                     passes
+Port skew (SS)             67.1 ps               69.3 ps (also TT, FF)
+M8 wire                    369 nets              240 nets
+DRC markers (M8)           45                    18
+Flat timing, setup (SS)    -195.8 ps             -97.9 ps
+Flat timing, hold (FF)     -64.3 ps              -38.3 ps
+Ready loop, wt_ready       592.8 ps (560)        477.6 ps (560)
+Ready loop, miss_ready     177.9 ps (180)        199.5 ps (180)
+Spare report               share, reach, leaves  reach only (119.3 um)
+=========================  ====================  ====================
+
+IR drop and LVS pass. The worst setup path is now ``noc_req_ready`` into
+the NoC request stage's clock-gate enables, the clock-gate enable class;
+the ``wt_data`` path through hold cells is gone from the list. The worst
+FF hold path runs from bank 2's ``lane_data`` into the response stage. The
+port skew moved from the LSU stage's registers (early) to the response
+stage's (69 ps late). The own checks on run 25: scan shift through the 14
+chains, clock trees, SLVT share (10.76%) and utilization pass; the spare
+report passes on share (2.025%) and leaves, and fails on reach.
+
+17. Not Checked (Run 25)
+========================
+
+The slew pins left (``wire8751/A`` and the response stage's lane inputs)
+were not traced, nor why the response stage's registers are clocked 69 ps
+after the mean, nor the new ``miss_ready`` loop figure. Bank run 15's late
+read-clock branch appeared in global route's second incremental round
+(hold at FF -12.9 ps after the first, -102.2 ps after the second), which
+points at clock nets rerouted there; that was not checked. The top's ECO
+stage did not run.

@@ -27,12 +27,30 @@ flops, which hang on the few ungated clock leaves, see 770 ps of clock slew;
 its routing, DRC and LVS are clean. The top misses setup by 188 ps and hold
 by 42 ps at FF, and 369 of its nets jog on M8, with 45 M8 spacing markers.
 
+After the release, the flow changed at three causes (commit ef30f99; the
+records name each run): spare flops keep the tree builder's leaf unless a
+working leaf lies within 20 um, each partition's views carry its mean
+register clock arrival, which the top now balances against, and the top
+splits its clock gates' scan-enable nets and repairs slew and hold again on
+its legalized placement. On bank run 14, lookup run 13 (the same figures as
+run 12) and top run 25, `signoff` run level by level (not a clean-checkout
+`make signoff`) reads: top setup -89.5 ps (was -188.2 ps), hold -41.9 ps at
+FF, 232 slew pins (was 488), 240 nets on M8 with 18 M8 spacing markers
+(was 369 and 45); flat timing setup -97.9 ps (was -195.8 ps) and hold
+-38.3 ps (was -64.3 ps), the `wt_ready` loop within its budget and
+`miss_ready` 19.5 ps over; the top's spare report fails on reach only
+(119.3 um); bank setup
+-23.1 ps, hold -29.1 ps in func and -69.1 ps in shift, port skew 86.3 ps,
+with its clock slew, pulse width, static drop and capacitance misses gone.
+Bank run 14 is worse than run 13 on hold and port skew, and the release
+figures below stay the recorded ones.
+
 B0, the metal-only stepping, is a script on the routed A0 lookup (16 placed
 spares, no cell added, moved or resized, front-end layers XOR clean). It is
 equivalent to the B0 RTL and passes its testbench, coverage and mutants, and
 misses setup by 217 ps on the path that one of its three changes lengthens.
 
-![Routed top level, release run (top run 24)](runs/moire_l1d_final.png)
+![Routed top level, top run 25 on bank run 14 and lookup run 13](runs/moire_l1d_final.png)
 
 ## Targets and results
 
