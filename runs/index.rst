@@ -79,7 +79,7 @@ moire_lookup     12   cts          +3.4       0          -46.5     n/a          
 moire_lookup     12   groute       -0.8       -1         -31.8     0                n/a    51.138 x 226.53
 moire_lookup     12   final        -21.9      -208       -33.3     0                0      51.138 x 226.53
 moire_lookup     13   groute       +2.6       0          -35.5     0                n/a    51.138 x 226.53
-moire_lookup     13   final        -25.8      -352       -33.5     0                0      51.138 x 226.53
+moire_lookup     13   final        -21.9      -208       -33.3     0                0      51.138 x 226.53
 moire_lookup     14a  groute       -66.3      -125       -35.5     0                n/a    51.138 x 226.53
 moire_l1d        1    placed       n/a        n/a        n/a       20,000           n/a    594.54 x 297.27
 moire_l1d        2    placed       -710.5     -11,613    +12.3     20,000           n/a    591.84 x 295.92
@@ -129,6 +129,7 @@ moire_l1d        25   groute       -86.4      -4,448     -10.5     0            
 moire_l1d        25   final        -85.7      -2,941     -41.9     0                0      591.84 x 295.92
 moire_lookup_b0  3    final        -217.3     -6,724     -33.3     n/a              0      51.138 x 226.53
 moire_l1d_b0     24   final        -188.2     -8,731     -41.6     n/a              0      591.84 x 295.92
+moire_l1d_b0     25   final        -85.7      -2,942     -41.9     n/a              0      591.84 x 295.92
 ===============  ===  ===========  =========  =========  ========  ===============  =====  ===================
 
 n/r: not reported in that run. n/a: not applicable at that stage.

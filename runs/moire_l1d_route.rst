@@ -661,6 +661,14 @@ stage's (69 ps late). The own checks on run 25: scan shift through the 14
 chains, clock trees, SLVT share (10.76%) and utilization pass; the spare
 report passes on share (2.025%) and leaves, and fails on reach.
 
+The B0 top's final stage ran again on run 25's database with the B0
+lookup's views (ECO run 3, unchanged, since lookup run 13 has run 12's
+DEF) and bank run 14's GDS. Its sign-off (``signoff run
+signoff/moire_l1d_b0.toml``, own output folder) passes frozen (17 items),
+LVS, IR, equivalence and gate-level simulation, and reads the A0 top's
+setup, hold, slew, port skew and M8 figures; its DRC deck had not ended
+when this record was written.
+
 17. Not Checked (Run 25)
 ========================
 

@@ -417,9 +417,10 @@ of the tree script (a spare flop joins a working leaf only within 20 um)
 and views that also carry the mean register clock arrival behind ``clk``
 (224.68 ps at SS, 150.42 ps at FF, 177.16 ps at TT). All of the lookup's
 spare flops already stood on working leaves, so the tree script moved
-none. Its final stage read -25.8 ps of setup at SS and -33.5 ps of hold
-at FF before the ECO stage, and sign-off (``signoff run
-signoff/moire_lookup.toml``, own output folder) read the same figures as
+none. Its routed database read -25.8 ps of setup at SS and -33.5 ps of
+hold at FF, and -21.9 ps and -33.3 ps after the ECO stage, as run 12's did;
+its final DEF is the same file as run 12's. Sign-off (``signoff run
+signoff/moire_lookup.toml``, own output folder) reads the same figures as
 run 12: setup -21.1 ps (``l2tlb_req_ready`` into the VPN register, 25
 endpoints), hold -33.9 ps at FF (35 endpoints) and -23.1 ps at TT
 (``req_partial`` into ``s0_partial``). The verdict is OPEN: every failing
