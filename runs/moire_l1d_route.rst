@@ -666,8 +666,10 @@ lookup's views (ECO run 3, unchanged, since lookup run 13 has run 12's
 DEF) and bank run 14's GDS. Its sign-off (``signoff run
 signoff/moire_l1d_b0.toml``, own output folder) passes frozen (17 items),
 LVS, IR, equivalence and gate-level simulation, and reads the A0 top's
-setup, hold, slew, port skew and M8 figures; its DRC deck had not ended
-when this record was written.
+setup, hold, slew, port skew and M8 figures, with the same 18 M8 spacing
+markers::
+
+    SIGNOFF FAIL moire_l1d_b0 (not signed off): 24 passed; failed: clocks, electrical, record; open: routing, drc, slack, levels
 
 17. Not Checked (Run 25)
 ========================
