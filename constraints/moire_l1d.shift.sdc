@@ -86,8 +86,8 @@ set_output_delay {*}$ring_outside -min 0    $ring_scan_out
 # Resets
 # -----------------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through a synchronizer,
-# so they are bounded in delay and carry no hold check.
+# Both resets are asynchronous and reach only their synchronizers, so they are
+# bounded in delay and carry no hold check.
 set reset_ports [get_ports {rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -86,14 +86,14 @@
       "+test=mixed",
       "+test=wake_burst",
       "+test=gather",
-      "+test=faults",
+      "+test=faults,translation",
       "+test=core_reset",
       "+test=store_order",
-      "+test=victim",
+      "+test=victim,partial",
       "+test=wt_stall",
       "+test=ring",
-      "+test=partial",
-      "+test=translation"
+      "+test=reset_overlap",
+      "+test=port_slots"
     ]
   },
   "spec": "doc/interface.rst",

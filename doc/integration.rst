@@ -169,13 +169,11 @@ view models the following:
 
 A view has no arc for ``scan_en``, which the functional mode holds at 0, nor
 for ``lsu_req_va[6:0]``, which the core does not read. The resets carry only
-the setup arc of their 1000 ps bound, so the asynchronous fall of the ready
-outputs at a core reset (Moire-L1D Interface, section 3.1) is not in the
-view. The views set no transition limit on pins, and the top's SDC sets
-320 ps on the whole design instead. The shift mode has no view, and its
-timing is taken from the netlist and SPEF with the shift SDC. The top view of
-run 22 has clock-to-output arcs on 2,375 outputs, and setup checks on 1,720
-``core_clk`` and 52 ``ring_clk`` inputs.
+the setup arc of their 1000 ps bound. The views set no transition limit on
+pins, and the top's SDC sets 320 ps on the whole design instead. The shift
+mode has no view, and its timing is taken from the netlist and SPEF with the
+shift SDC. The top view of run 22 has clock-to-output arcs on 2,375 outputs,
+and setup checks on 1,720 ``core_clk`` and 52 ``ring_clk`` inputs.
 
 On top run 22, the top timed on the partitions' views and the project's flat
 timing of all three levels agree within 5 ps: -150.5 against -154.8 ps of
@@ -317,13 +315,12 @@ the top's port registers passes.
 
 The reset ports are listed below.
 
-============  ==========  ============================================  =========================================
-Port          Asserted    Released through                              Resets
-============  ==========  ============================================  =========================================
-rst_n         async, low  three two-flop synchronizers on ``clk``       core domain of every level; the ready
-                                                                        and valid outputs of the top's ports
-ring_rst_n    async, low  one two-flop synchronizer on ``ring_clk``     ring stages of the top and the lookup
-============  ==========  ============================================  =========================================
+============  ==========  ======================================  ======================================
+Port          Asserted    Two-flop synchronizer                   Resets
+============  ==========  ======================================  ======================================
+rst_n         async, low  on ``clk``, for assertion and release   core domain of every level
+ring_rst_n    async, low  on ``ring_clk``, for release            ring stages of the top and the lookup
+============  ==========  ======================================  ======================================
 
 The synchronizers are in the top, and both partitions use the synchronized
 resets synchronously. Their port behaviour is specified in the Moire-L1D
@@ -332,16 +329,21 @@ Interface, section 3. The chip sequences them as follows:
 1. Both clocks run while either reset is asserted, because every register
    behind the synchronizers is reset synchronously (Moire-L1D Interface,
    section 3.1).
-2. At power-on, ``rst_n`` and ``ring_rst_n`` are asserted together for at
-   least three ``clk`` cycles, which also clears the generation bit
-   (Moire-L1D Interface, section 3.3).
-3. After release, the LSU waits for ``lsu_req_ready`` (Moire-L1D Interface,
+2. At power-on the chip gives the power-on reset of the Moire-L1D
+   Interface, section 3.3. It holds ``rst_n`` and ``ring_rst_n`` low together
+   for at least 80 ``clk`` cycles while neither the NoC nor the L2 TLB holds
+   a request or response of this core.
+3. Outside power-on, every overlap of the two resets is kept within 24
+   ``clk`` cycles, so that it acts as a core reset and a ring reset.
+4. After release, the LSU waits for ``lsu_req_ready`` (Moire-L1D Interface,
    section 3.2), and the ring master sends no packet before the third
    ``ring_clk`` edge after ``ring_rst_n`` rises (Moire-L1D Interface,
    section 3.4).
 
 A core reset alone leaves the ring running (Moire-L1D Interface, section
-3.2). The minimum assertion width of either reset is not yet specified.
+3.2). Either reset may be asserted for any time. A release of ``rst_n``
+shorter than four ``clk`` cycles may go unseen, and the two assertions then
+act as one core reset.
 
 ===============================
 7. Power
@@ -408,8 +410,8 @@ Port bit    Level                   Clock       Flops   Polarity
 ==========  ======================  ==========  ======  =========
 
 An inverting chain delivers at ``scan_out`` the complement of the bit shifted
-in. The ``ring_clk`` chains are bits 2 and 5, as the SDCs time them, which
-settles the choice that the Moire-L1D Interface, section 2.6, leaves open.
+in. The ``ring_clk`` chains are bits 2 and 5 (Moire-L1D Interface, section
+2.6), and the SDCs time them on ``ring_clk``.
 In the shift mode ``scan_en`` is 1 and both clocks run at 10 ns, so the
 longest chain loads in 3,096 cycles (30.96 us). ``scan_en`` is static, and
 the scan pins lie at the south end of the west edge (section 2.1).

@@ -12,8 +12,7 @@ load data out of order, writes every store through to the network-on-chip
 registers are reached over a daisy-chained register ring.
 
 The ports of the top level (``moire_l1d``) and of its two hardened
-partitions (``moire_lookup`` and ``moire_bank``) are specified below. Values
-marked TBD are not yet decided.
+partitions (``moire_lookup`` and ``moire_bank``) are specified below.
 
 ===============================
 1. Conventions
@@ -161,7 +160,7 @@ Bits          Level         Chains
 13:12         u_bank3       two ``core_clk`` chains
 ============  ============  ==================================================
 
-Which bit of each three-chain group carries the ``ring_clk`` chain is TBD.
+Bits 2 and 5 carry the ``ring_clk`` chains.
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 
 ===============================
@@ -177,33 +176,52 @@ domain on ``ring_clk`` holds only the ring stages in the top and in the lookup
 partition. A register access crosses between the two by a four-phase
 handshake. The bank partitions have no ``ring_clk``.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer on its own clock. Every other register is reset synchronously,
-so both clocks must run while their resets are asserted. No port takes a
-transfer while the logic behind it is in reset, so ``lsu_req_ready``,
-``noc_fill_ready`` and ``l2tlb_rsp_ready`` fall as soon as ``rst_n`` is
-asserted, without waiting for an edge of ``clk``. Every other output takes its
-reset value at the first rising edge of its clock after its reset is
-asserted. The minimum assertion width of ``rst_n`` and of ``ring_rst_n`` is
-TBD.
+Both resets are asserted asynchronously by the chip. ``rst_n`` passes
+through a two-flop synchronizer on ``clk`` for both its assertion and its
+release. ``ring_rst_n`` resets its two-flop synchronizer on ``ring_clk``
+directly and is released through it. Every register behind the synchronizers
+is reset synchronously, so both clocks must run while their resets are
+asserted.
+
+A core reset takes effect at edge E, the third rising edge of ``clk`` after
+``rst_n`` falls, or one edge later when ``rst_n`` falls inside the setup
+window of an edge. Every core-domain output takes its reset value at E.
+Every valid and ready output is driven from a register, and
+``lsu_req_ready``, ``lsu_rsp_valid``, ``noc_req_valid``, ``noc_fill_ready``,
+``l2tlb_req_valid`` and ``l2tlb_rsp_ready`` are 0 from E until the core
+domain leaves reset at the second rising edge of ``clk`` after ``rst_n``
+rises. Up to and including E every port, ``lsu_rsp_`` included, works
+normally, and a transfer at E or at an earlier edge has taken place on both
+sides. A NoC READ or L2 TLB request taken then is outstanding, and its fill
+beats or response are counted against it (section 3.3). A fill beat or
+translation response taken then is counted as received, and one taken at E
+is dropped without effect. The outputs of the ring domain take their reset
+values at the first rising edge of ``ring_clk`` after ``ring_rst_n`` is
+asserted.
+
+Either reset may be asserted for any time. An assertion of ``rst_n``
+shorter than one ``clk`` cycle may go unseen. A release of ``rst_n`` shorter
+than four ``clk`` cycles may go unseen, and the two assertions then act as one
+core reset. A long overlap of the two resets acts as a power-on reset
+(section 3.3).
 
 3.2 Core reset
 --------------
 
 After the release of ``rst_n`` the lookup partition invalidates every tag
 (256 sets) and every micro-TLB entry (64 sets) in one sweep of at least 256
-cycles. The core domain holds the port states below while ``rst_n`` is low
-and during the sweep.
+cycles. The core domain holds the port states below while it is in reset,
+from edge E (section 3.1) until it leaves reset, and during the sweep.
 
 =====================  ===============================  ===============================================
-Port                   While ``rst_n`` is low           During the sweep
+Port                   In reset, from edge E            During the sweep
 =====================  ===============================  ===============================================
 lsu_req_ready          0                                0
 lsu_rsp_valid          0                                0
-noc_req_valid          0, a request not taken is        0
+noc_req_valid          0, a request not taken by E is   0
                        withdrawn
 noc_fill_ready         0                                normal, every beat accepted is dropped
-l2tlb_req_valid        0, a request not taken is        0
+l2tlb_req_valid        0, a request not taken by E is   0
                        withdrawn
 l2tlb_rsp_ready        0                                normal, every response accepted is dropped
 =====================  ===============================  ===============================================
@@ -219,32 +237,42 @@ outstanding. When none is, ``lsu_req_ready`` rises at most 300 ``clk``
 cycles after ``rst_n`` rises. A request presented in the first cycle in which
 ``lsu_req_ready`` is high is accepted and handled normally.
 
-A core reset discards every request in flight. A load that has not been
-answered gets no response, and a store whose WRITE has not been taken by the
-NoC is lost. The counters and the status register read 0 after the sweep.
-The ring domain keeps running, and a ring packet that accesses a register
-while the core domain is in reset or sweep is answered with the error bit set
-and data 0 (section 7.2). Packets for other cores pass through unchanged.
+A core reset discards every LSU request in flight at edge E. A load that has
+not been answered by E gets no response, and a store whose WRITE the NoC has
+not taken by E is lost. The counters and the status register read 0 after
+the sweep. The ring domain keeps running, and a ring packet that accesses a
+register while the core domain is in reset or sweep is answered with the
+error bit set and data 0 (section 7.2). Packets for other cores pass through
+unchanged.
 
-3.3 Generation bit
-------------------
+3.3 Generation bit and power-on reset
+-------------------------------------
 
 Every NoC READ and every L2 TLB request carries a generation bit in its
 identifier (``noc_req_id[4]``, ``l2tlb_req_id[2]``), and every fill beat and
 translation response returns it. The bit is held in a register that the core
-reset does not clear. It flips when a core reset alone is released, and a
-power-on reset (``rst_n`` and ``ring_rst_n`` asserted together for at least
-three ``clk`` cycles) clears it to 0.
+reset does not clear. The power-on reset clears it to 0, and it flips at the
+release of every other core reset.
 
-The NoC and the L2 TLB keep and deliver the responses to requests issued
-before a core reset. A fill beat or translation response that arrives during
-the sweep, or after it with a generation bit other than the current one, is
-accepted and dropped without effect. The design counts the outstanding fill
-beats (one for each sector of each READ taken by the NoC) and translations of
-each generation value, in registers that only a power-on reset clears. Because the generation
-is one bit wide, two core resets in a row bring a value back into use, and the
-sweep then waits until every response that still carries that value has been
-accepted.
+The NoC and the L2 TLB keep and deliver the responses to requests taken up to
+and including edge E of a core reset. A fill beat or translation response
+that arrives during the sweep, or after it with a generation bit other than
+the current one, is accepted and dropped without effect. The design counts
+the outstanding fill beats (one for each sector of each READ taken by the
+NoC) and translations of each generation value, in registers that only the
+power-on reset clears. Because the generation is one bit wide, two core
+resets in a row bring a value back into use, and the sweep then waits until
+every response that still carries that value has been accepted.
+
+The power-on reset holds ``rst_n`` and ``ring_rst_n`` low together for at
+least 80 ``clk`` cycles. The chip gives it only while the NoC and the L2 TLB
+hold no request or response of this core, at power-on or with both of them
+reset as well. An overlap of the two resets of at most 24 ``clk``
+cycles, in either order and with each reset of any length, acts as a core
+reset and a ring reset. The counts are then kept, and the generation bit
+flips at the release of ``rst_n``. A longer overlap may act as a power-on
+reset, so outside power-on the chip keeps every overlap within 24 ``clk``
+cycles.
 
 3.4 Ring reset
 --------------
@@ -255,9 +283,9 @@ core domain keeps running, and traffic on the LSU, NoC and L2 TLB ports is
 not affected. A packet inside the core when the ring reset is asserted is
 lost. The ring domain leaves reset at the third rising edge of ``ring_clk``
 after ``ring_rst_n`` rises, and a packet sampled at or after that edge is
-handled normally. The ring master must not send a packet before then. The
-state of a core-register access whose handshake is cut by a ring reset is
-TBD, but it must not block later accesses.
+handled normally. The ring master must not send a packet before then. A
+ring reset can cut the handshake of a core-register access and leave the
+access part done. That state is free, and it never blocks later accesses.
 
 ===============================
 4. LSU Request and Response
@@ -266,26 +294,40 @@ TBD, but it must not block later accesses.
 4.1 Request
 -----------
 
-``lsu_req_ready`` is driven from a register, apart from its fall at a core
-reset (section 3.1). A request accepted while it is high is issued into the
-lookup pipeline at edge 1 and is never delayed afterwards. The design lowers
-``lsu_req_ready`` one cycle ahead of every slot that another operation
-claims. It is low in the cycle after an edge at which any of the following
-holds:
+``lsu_req_ready`` is driven from a register, which every edge loads with
+the state after that edge. A request accepted at edge 0 is issued into the
+lookup pipeline in the slot of edge 1 and is never delayed afterwards, and
+the value loaded at edge 0 already holds the slots that it claims. The port
+is closed at an edge when ``lsu_req_ready`` is low in the cycle before it,
+so that no request is accepted there. It is closed in the following cases:
 
-* the core domain is in reset or sweep,
-* a replay-queue entry is woken (in B0 only with the occupancy at 18 or more,
-  section 8.3),
-* the fill buffer holds a beat,
-* the translation response register is full (section 6),
-* a store is held (section 8.2),
-* the request accepted at that edge is a partial store (hit or miss), whose
-  next slot is its write slot,
-* a guarded store (section 8.2) is in the lookup's request stage S0
-  (section 9.2) or at edge 1 or 2,
-* the free replay-queue slots are fewer than the loads in S0 and at edges 1
-  and 2, plus one,
-* no store slot is free, or the write-through buffer could overflow.
+* at every edge while the core domain is in reset or sweep (section 3.2),
+* at one edge for each fill beat in the fill buffer, each translation
+  response in the translation response register (section 6) and each woken
+  replay, the edge before the slot in which that item issues, so a burst of
+  k woken replays closes it at k edges,
+* at edge 1 after a partial store (hit or miss) accepted at edge 0, because
+  the slot of edge 2 is its write slot,
+* at edges 1, 2 and 3 after a guarded store (section 8.2) accepted at edge 0,
+  and after them for as long as the store is held,
+* while the free replay-queue entries are fewer than the loads in the
+  lookup's request stage S0 (section 9.2), at edges 1 and 2 and parking at
+  edge 3, plus one,
+* while no store slot is free, or while the write-through occupancy
+  (section 9.2) plus the stores in flight, plus one, exceeds 8, the depth of
+  the write-through buffer.
+
+In B0 a woken replay closes the port only with the replay-queue occupancy at
+three quarters of REPLAY_DEPTH or more (section 8.3). In A0 an isolated woken
+replay closes it at two edges when a request accepted at the edge of its wake
+takes its first slot, because the A0 candidate choice leaves the last
+candidate out for one cycle whether it issued or not.
+
+A load accepted at an edge that leaves too few free replay-queue entries
+closes the port at the next edge. With 23 of the 24 replay-queue entries
+parked and no load in flight one more load is accepted, so loads offered 12
+cycles apart fill the queue. Stores are accepted until the write-through
+occupancy reaches 8.
 
 A load is a request with ``lsu_req_store`` = 0. Its ``lane_mask`` gives the
 active lanes, and ``word_offset`` gives the 32-bit word of the line that each
@@ -309,8 +351,8 @@ valid in the cache and leaves every other sector as it is, so a store miss
 allocates nothing. Every store that does not fault is written through as one
 NoC WRITE. A store gets no response unless it faults.
 
-The outcome of a load with an empty ``lane_mask`` and of a store with an
-empty ``byte_mask`` is TBD.
+The LSU sends no load with an empty ``lane_mask`` and no store with an
+empty ``byte_mask``.
 
 4.2 Response
 ------------
@@ -350,17 +392,19 @@ window. A stream of load hits keeps ``lsu_req_ready`` high and reaches one
 line a cycle (at least 990 lines per 1,000 cycles in the workload run). Each
 request uses the pipeline slots below.
 
-==================================  =====  =============================================
+==================================  =====  ==========================================================
 Operation                           Slots  Condition
-==================================  =====  =============================================
+==================================  =====  ==========================================================
 load hit                            1
 store, not partial or guarded       1      write-through buffer not full
-guarded store                       4      the next request at edge 4 at the earliest
+guarded store                       4      not held at its edge 3, the next request accepted at
+                                           edge 4
 partial store, hit or miss          2      the second slot is its write slot
 fill beat                           1      taken from LSU slots
 translation response                1      taken from LSU slots
-woken replay                        1      taken from LSU slots
-==================================  =====  =============================================
+woken replay                        1      taken from LSU slots in A0, and in B0 at three quarters
+                                           of REPLAY_DEPTH or more
+==================================  =====  ==========================================================
 
 ===============================
 5. NoC Request and Fill
@@ -399,9 +443,10 @@ the current generation, or for a sector outside the READ's mask, is an error
 of the environment.
 
 ``noc_fill_ready`` is driven from a register. Beats enter a two-beat fill
-buffer, and ``noc_fill_ready`` falls only when the buffer could overflow. A
-beat of the old generation is accepted and dropped (section 3.3). The bound on
-the time from the acceptance of a beat to the write of its sector is TBD.
+buffer, and outside a core reset ``noc_fill_ready`` falls only when the
+buffer could overflow. A beat of the old generation is accepted and dropped
+(section 3.3). The time from the acceptance of a beat to the write of its
+sector is free.
 
 ===============================
 6. L2 TLB
@@ -418,13 +463,14 @@ The L2 TLB answers every request exactly once, in any order and after any
 delay, with the request's ``id``, ``ppn`` (PA[44:16]), ``perm`` and
 ``fault``. ``ppn`` and ``perm`` carry no meaning when ``fault`` is 1.
 
-A response is taken into a one-entry response register, and
-``l2tlb_rsp_ready`` is driven from a register that is low while that
-register is full and while ``rst_n`` is low. The response then claims an issue
-slot like a fill beat. In its slot the translation is written into the
-micro-TLB at edge 1, and its translation entry is freed at edge 3, which wakes
-the loads waiting for its VPN or for a free entry. Whether ``l2tlb_req_`` is driven from registers, and the bound on the time
-from the acceptance of a response to the write of its translation, are TBD.
+``l2tlb_req_`` is driven from registers, as ``noc_req_`` is. A response is
+taken into a one-entry response register, and ``l2tlb_rsp_ready`` is driven
+from a register that is low while that register is full and while the core
+domain is in reset (section 3.1). The response then claims an issue slot like
+a fill beat. In its slot the translation is written into the micro-TLB at
+edge 1, and its translation entry is freed at edge 3, which wakes the loads
+waiting for its VPN or for a free entry. The time from the acceptance of a
+response to the write of its translation is free.
 
 ===============================
 7. Register Ring
@@ -456,9 +502,10 @@ the ring before sending the next. Each core handles a packet as follows:
 * A response passes through unchanged.
 
 A packet leaves ``ring_out`` a few ``ring_clk`` cycles after it enters, and
-later when it accesses a core register. The bound on that delay is TBD. The
-fields of a response other than bits 47, 45 and 31:0, and the data field of a
-write response, are TBD.
+later when it accesses a core register. That delay is free. The fields of a
+response other than bits 47, 45 and 31:0 are free, and so is the data field
+of a write response, except that an access answered during a core reset or
+sweep carries data 0 (section 7.2).
 
 7.2 Register map
 ----------------
@@ -520,8 +567,7 @@ and no younger one. This holds for hits, misses, replays and partly hitting
 lines alike. Responses may leave in any order. Memory here is the NoC's
 contents as updated by WRITEs in the order they leave.
 
-The order of a load and a store that reach one physical line through two
-different virtual pages is TBD.
+The rule holds for two virtual pages of one physical page as well.
 
 8.2 Stores
 ----------
@@ -539,14 +585,14 @@ translation has been written into the micro-TLB since that store's edge 1.
 Every translation written into the micro-TLB clears it.
 
 At edge 3 a store is held when it misses the micro-TLB, or when its line
-matches a live miss entry or a busy replay-queue entry. Younger loads never
-hold a store. A held store waits in the store hold register with
-``lsu_req_ready`` low. It sends its translation request at once if a
-translation entry is free or already holds its VPN, and otherwise as soon as
-one frees, ahead of parked loads. It issues when its translation is present
-and no miss entry or queue entry of its line remains, that is after the line's
-fill is written and every load of the line in the queue has replayed. STATUS
-bit 12 is set while a store is held.
+matches a live miss entry or a busy replay-queue entry. A store that faults
+at edge 3 is never held. Younger loads never hold a store. A held store waits
+in the store hold register with ``lsu_req_ready`` low. It sends its
+translation request at once if a translation entry is free or already holds
+its VPN, and otherwise as soon as one frees, ahead of parked loads. It issues
+when its translation is present and no miss entry or queue entry of its line
+remains, that is after the line's fill is written and every load of the line
+in the queue has replayed. STATUS bit 12 is set while a store is held.
 
 8.3 Arbitration
 ---------------
@@ -555,29 +601,32 @@ New requests, fill beats, translation responses, the held store and woken
 replays share one issue slot a cycle. A request in S0 is always issued at the
 next edge. Otherwise the slot goes, in this order, to nothing (the write slot
 after a partial store), a fill beat, a translation response, the held store
-when it may issue, and a woken replay. Each of these but the woken replay
-closes the LSU port one cycle ahead (section 4.1), and the woken replay does
-so in A0 always and in B0 only above the threshold below.
+when it may issue, and a woken replay. Each of these closes the LSU port
+for the slot it takes (section 4.1), the woken replay in A0 always and in B0
+only at or above the threshold below.
 
 In A0 a woken replay therefore issues ahead of new requests. In B0 the port
 is closed for a woken replay only when the registered occupancy (STATUS[5:0])
-is at least 18, three quarters of REPLAY_DEPTH, in the cycle before. The
-compare and the woken state are both taken in the same cycle as every other
-term of ``lsu_req_ready``. The outcomes are listed below.
+is at least three quarters of REPLAY_DEPTH (18 at 24) in the cycle before.
+The compare and the woken state are both taken in the same cycle as every
+other term of ``lsu_req_ready``. The outcomes are listed below.
 
-=======================  ====================================================
-Occupancy in cycle t     Woken replay in cycle t, request offered at t+1
-=======================  ====================================================
-17 or less (B0)          The port stays open at t+1. The request is accepted
-                         and issues, and the replay waits.
-18 or more (B0), any A0  The port is closed at t+1 and the replay issues in
-                         the slot.
-=======================  ====================================================
+========  ================================  ====================================================
+Stepping  Occupancy in cycle t              Woken replay in cycle t, request offered at t+1
+========  ================================  ====================================================
+B0        below three quarters of           The port stays open at t+1. The request is accepted
+          REPLAY_DEPTH                      and issues, and the replay waits.
+B0        three quarters of REPLAY_DEPTH    The port is closed at t+1 and the replay issues in
+          or more                           the slot.
+A0        any                               The port is closed at t+1 and the replay issues in
+                                            the slot.
+========  ================================  ====================================================
 
 Below the threshold, a woken load waits for as long as the LSU offers a
 request every cycle. It issues in the first slot that the LSU leaves empty,
-or once the occupancy reaches 18. Its hit latency counts from its own
-acceptance, so the 8-cycle limit does not apply to the replay.
+or once the occupancy reaches three quarters of REPLAY_DEPTH. Its hit
+latency counts from its own acceptance, so the 8-cycle limit does not apply
+to the replay.
 
 8.4 Cases
 ---------
@@ -809,7 +858,7 @@ lk_reg                   out    8      core_clk    reg edge 3      Register of t
 lk_source_store_slot     out    2      core_clk    reg edge 2      Store slot of the slot at edge 2
 lk_source_fill_slot      out    1      core_clk    reg edge 2      Fill slot of the slot at edge 2
 lk_source_fill           out    1      core_clk    edge 2          The slot at edge 2 is a fill beat, decoded
-                                                                  from its registered kind
+                                                                   from its registered kind
 fill_valid               in     1      core_clk    edge t+1        A beat entered fill slot ``fill_slot``
 fill_slot                in     1      core_clk    edge t+1        Fill slot
 fill_id                  in     5      core_clk    edge t+1        Identifier of the beat

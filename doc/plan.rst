@@ -153,11 +153,15 @@ bounded by ``set_max_delay``, each with its written reason. Clock gates are
 4.2 Resets
 ----------
 
-Both resets are asserted asynchronously and released through two-flop reset
-synchronizers (``moire_reset_sync``) in the top. The partitions receive the
-synchronized resets and use them synchronously, because ASAP7 scan flops have
-no asynchronous reset. What each reset does alone at the ports is given in
-the Interface document, section 3. The domains behave as follows:
+Both reset synchronizers are in the top. The core reset passes through a
+two-flop synchronizer on ``clk`` (``u_core_reset_sync``) for both its
+assertion and its release, so every handshake output is driven from
+registers and falls at one edge. The ring reset is asserted asynchronously
+at its two-flop synchronizer on ``ring_clk`` and released through it. The
+partitions receive the synchronized resets and use them synchronously,
+because ASAP7 scan flops have no asynchronous reset. What each reset does at
+the ports is given in the Interface document, section 3. The domains behave
+as follows:
 
 * A core reset clears the core domain. After its release the lookup sweeps
   the 256 tag sets and 64 TLB sets in parallel, and ``req_sweep`` stays high
@@ -166,8 +170,11 @@ the Interface document, section 3. The domains behave as follows:
   bit. Stores that the NoC has already taken survive, and every other request
   inside the core is lost.
 * A ring reset clears the ring stages only. The core domain keeps running.
-* A power-on reset asserts both and also clears the generation bit, which is
-  held in a core-domain register outside the core reset.
+* The power-on reset (Interface document, section 3.3) also clears the
+  generation bit and the counts of section 6.3, which the core reset leaves
+  as they are. The lookup tells it from a short overlap of the two resets by
+  a 64-stage shift chain of both synchronized resets low, which needs no
+  reset of its own and fills with known values.
 
 4.3 Modes
 ---------

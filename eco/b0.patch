@@ -1,7 +1,7 @@
 diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
 --- a/rtl/moire_lookup.sv
 +++ b/rtl/moire_lookup.sv
-@@ -1057,11 +1057,17 @@
+@@ -1069,11 +1069,17 @@
    // B0 gates this net with the three-quarters-full compare of hook_occupancy.
    (* keep *) logic hook_replay_wins;
    logic            replay_wins;
@@ -21,7 +21,7 @@ diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
      .out (replay_wins)
    );
  
-@@ -1187,7 +1193,9 @@
+@@ -1238,7 +1244,9 @@
      .access_read_data      (access_read_data)
    );
  
@@ -35,7 +35,7 @@ diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
 diff -ru a/rtl/moire_lookup_replay.sv b/rtl/moire_lookup_replay.sv
 --- a/rtl/moire_lookup_replay.sv
 +++ b/rtl/moire_lookup_replay.sv
-@@ -343,8 +343,12 @@
+@@ -376,8 +376,12 @@
  
    assign hook_candidate_held = candidate_valid_q;
  

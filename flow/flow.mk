@@ -155,6 +155,11 @@ SETUP_FLOOR_moire_bank := -200.0
 # incrementally (bank routing record, run 10).
 REPAIR_ROUTE_moire_bank := full
 
+# On bank run 18 the detailed router still took the markers from 114 to 56 in
+# its tenth iteration, so the bank's route runs up to 24 (bank routing record,
+# run 18).
+ROUTE_ITERATIONS_moire_bank := 24
+
 # The lookup's final stage reads the ECO's database, which repairs the
 # slew, hold and setup misses left on the routed one. On bank run 11 the
 # ECO's 882 hold buffers and 28 slew buffers fixed hold, but the rerouted
@@ -189,7 +194,8 @@ route-$(2): cts-$(2)
 	  $(BUILD)/$(1)/7_groute.odb flow/scripts/corners.tcl flow/scripts/route.tcl constraints/$(1).*.sdc, \
 	  $(BUILD)/$(1)/7_route.odb, \
 	  $$(call stage_env,$(1)) INPUT_DB=$(BUILD)/$(1)/7_groute.odb SDC=constraints/$(1).flow.sdc \
-	  $(if $(SETUP_FLOOR_$(1)),SETUP_FLOOR=$(SETUP_FLOOR_$(1))) $(call openroad_route,$(1)) flow/scripts/route.tcl)
+	  $(if $(SETUP_FLOOR_$(1)),SETUP_FLOOR=$(SETUP_FLOOR_$(1))) \
+	  $(if $(ROUTE_ITERATIONS_$(1)),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS_$(1))) $(call openroad_route,$(1)) flow/scripts/route.tcl)
 
 final-$(2): $(if $(ECO_$(1)),eco-$(2),route-$(2))
 	$$(call stage,$(1),final, \

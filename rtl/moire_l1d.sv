@@ -79,28 +79,14 @@ module moire_l1d
   logic core_rst_n;
   logic ring_sync_rst_n;
 
-  moire_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (core_rst_n)
-  );
-
-  // Two more copies gate the handshake outputs at the south and north edges,
-  // so the reset that must reach those pins at once drives only their gates
-  // and not the whole core domain's reset tree.
-  logic south_port_rst_n;
-  logic north_port_rst_n;
-
-  moire_reset_sync u_south_port_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (south_port_rst_n)
-  );
-
-  moire_reset_sync u_north_port_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (north_port_rst_n)
+  // The core reset is synchronized on both edges, so the whole core domain and
+  // every handshake register at the ports enter reset at one clock edge, and
+  // a transfer made at that edge is seen alike by the partner and the counts.
+  moire_sync #(.WIDTH(1)) u_core_reset_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
+    .sync_out (core_rst_n)
   );
 
   moire_reset_sync u_ring_reset_sync (
@@ -502,17 +488,14 @@ module moire_l1d
   );
 
   // ===========================================================================
-  // Handshake outputs in reset
+  // Handshake outputs
   // ===========================================================================
 
-  // The registers behind these outputs reset synchronously, so they would still
-  // show their old value at the first clock edge after rst_n falls. The
-  // synchronized reset asserts without a clock and forces them low at once.
-  assign lsu_req_ready   = req_ready & south_port_rst_n;
-  assign noc_req_valid   = noc_req_valid_q & north_port_rst_n;
-  assign noc_fill_ready  = noc_fill_ready_q & north_port_rst_n;
-  assign l2tlb_req_valid = lookup_l2tlb_req_valid & north_port_rst_n;
-  assign l2tlb_rsp_ready = lookup_l2tlb_rsp_ready & north_port_rst_n;
+  assign lsu_req_ready   = req_ready;
+  assign noc_req_valid   = noc_req_valid_q;
+  assign noc_fill_ready  = noc_fill_ready_q;
+  assign l2tlb_req_valid = lookup_l2tlb_req_valid;
+  assign l2tlb_rsp_ready = lookup_l2tlb_rsp_ready;
 
   // ===========================================================================
   // Register ring

@@ -275,6 +275,7 @@ module moire_lookup
   logic [XLAT_W-1:0]      xlat_search_entry;
   logic                   xlat_full;
   logic                   xlat_pending;
+  logic                   xlat_after;
   logic [XLAT_W-1:0]      xlat_pending_entry;
   logic                   xlat_pending_fault;
   logic                   issue_xlat;
@@ -295,6 +296,7 @@ module moire_lookup
     .search_entry    (xlat_search_entry),
     .full            (xlat_full),
     .pending         (xlat_pending),
+    .pending_next    (xlat_after),
     .pending_entry   (xlat_pending_entry),
     .pending_fault   (xlat_pending_fault),
     .issue           (issue_xlat),
@@ -330,6 +332,8 @@ module moire_lookup
   logic [LINE_ADDR_W-1:0] read_line;
   logic [SECTORS-1:0]     read_sectors;
   logic                   fill_pending;
+  logic                   fill_after;
+  logic                   fill_after_both;
   logic                   pick_slot;
   logic [MISS_W-1:0]      pick_entry;
   logic [1:0]             pick_sector;
@@ -374,6 +378,8 @@ module moire_lookup
     .fill_id        (fill_id),
     .fill_sector    (fill_sector),
     .fill_pending   (fill_pending),
+    .fill_after     (fill_after),
+    .fill_after_both (fill_after_both),
     .pick_slot      (pick_slot),
     .pick_entry     (pick_entry),
     .pick_sector    (pick_sector),
@@ -408,6 +414,9 @@ module moire_lookup
   logic                   replay_set_busy;
   logic [3:0]             replay_bucket_busy;
   logic                   woken_any;
+  logic                   woken_after;
+  logic                   woken_after_many;
+  logic                   candidate_next;
   logic [5:0]             occupancy;
   logic [ENTRY_W:0]       replay_free;
 
@@ -447,6 +456,9 @@ module moire_lookup
     .compare_busy        (replay_set_busy),
     .bucket_busy         (replay_bucket_busy),
     .woken_any           (woken_any),
+    .woken_after         (woken_after),
+    .woken_after_many    (woken_after_many),
+    .candidate_next      (candidate_next),
     .occupancy           (occupancy),
     .free_count          (replay_free)
   );
@@ -1106,7 +1118,8 @@ module moire_lookup
   logic       guarded_in_flight;
   logic       space_for_loads;
   logic       space_for_stores;
-  logic       ready_next;
+  logic       space_after_load;
+  logic       space_after_store;
 
   always_comb begin
     new_loads = 3'(s0_valid & !s0_store)
@@ -1120,33 +1133,71 @@ module moire_lookup
                      + 3'(hold_busy);
     guarded_in_flight = (s0_valid & s0_store & s0_guarded)
                       | ((s1_slot.kind == SLOT_STORE) & s1_slot.guarded)
-                      | ((s2_slot.kind == SLOT_STORE) & s2_slot.guarded)
+                      | ((s2_slot.kind == SLOT_STORE) & s2_slot.guarded & store_hold)
                       | (s3_action == ACT_HOLD);
   end
 
-  // The request taken at this edge and the one that the new ready admits are
-  // counted as two more of each.
-  assign space_for_loads  = replay_free >= (ENTRY_W + 1)'(new_loads + 3'd2);
-  assign space_for_stores = (WRITE_CNT_W + 1)'(write_count)
-                          + (WRITE_CNT_W + 1)'(stores_in_flight)
-                          + (WRITE_CNT_W + 1)'(2) <= (WRITE_CNT_W + 1)'(WT_DEPTH);
+  // Space for the request that the new ready admits, and for one more when a
+  // request is accepted at this edge.
+  assign space_for_loads   = replay_free >= (ENTRY_W + 1)'(new_loads + 3'd1);
+  assign space_after_load  = replay_free >= (ENTRY_W + 1)'(new_loads + 3'd2);
+  assign space_for_stores  = (WRITE_CNT_W + 1)'(write_count)
+                           + (WRITE_CNT_W + 1)'(stores_in_flight)
+                           + (WRITE_CNT_W + 1)'(1) <= (WRITE_CNT_W + 1)'(WT_DEPTH);
+  assign space_after_store = (WRITE_CNT_W + 1)'(write_count)
+                           + (WRITE_CNT_W + 1)'(stores_in_flight)
+                           + (WRITE_CNT_W + 1)'(2) <= (WRITE_CNT_W + 1)'(WT_DEPTH);
+
+  // internal slot claims
+  //
+  // A fill beat, a translation response or a woken replay left waiting after
+  // this edge takes the free slot of the next edge, or needs the port closed
+  // at the next edge when that slot is not free. With no request accepted at
+  // this edge, one of them issues at the next edge in the arbiter's order,
+  // so the claim covers what is left. A request accepted at this edge fills
+  // the next slot, so the accept-edge register then closes the port for any
+  // item left. A replay that did not issue counts as ready two edges on,
+  // which B0's candidate choice needs.
+  logic replay_waiting;
+  logic replay_left;
+  logic claim_after_accept;
+  logic claim_after_idle;
+  logic ready_next;
+
+  assign replay_waiting     = replay_wins & woken_after;
+  assign replay_left        = replay_wins & (candidate_next ? woken_after_many : woken_after);
+  assign claim_after_accept = fill_after | xlat_after | replay_waiting;
+
+  always_comb begin
+    if (issue_partial_store) begin
+      claim_after_idle = claim_after_accept;
+    end else if (fill_after) begin
+      claim_after_idle = fill_after_both | xlat_after | replay_waiting;
+    end else if (xlat_after) begin
+      claim_after_idle = replay_waiting;
+    end else begin
+      claim_after_idle = replay_left;
+    end
+  end
 
   assign ready_next = !sweeping
-                    & !replay_wins
-                    & !fill_pending
-                    & !xlat_pending
                     & !hold_busy
                     & !guarded_in_flight
+                    & !claim_after_idle
                     & (slot_next != '1)
                     & space_for_loads
                     & space_for_stores;
 
   // The request being accepted arrives late in the cycle, so its own claim
   // on the next cycle has a register of its own: a partial store keeps the
-  // next slot for its write, and a guarded store closes the port until the
-  // guard term above takes over from its request stage.
+  // next slot for its write, a guarded store closes the port until the guard
+  // term above takes over from its request stage, and a request that fills
+  // the next slot or the last space closes the port for one cycle.
   logic ready_q;
   logic accept_blocks;
+  logic accept_load;
+
+  assign accept_load = req_valid & !req_store;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1154,12 +1205,12 @@ module moire_lookup
       accept_blocks <= 1'b0;
     end else begin
       ready_q       <= ready_next;
-      accept_blocks <= accept_store & (req_partial | accept_guarded);
+      accept_blocks <= (accept_store & (req_partial | accept_guarded | !space_after_store))
+                     | (accept_load & !space_after_load)
+                     | (req_valid & claim_after_accept);
     end
   end
 
-  // The top gates the port with its reset, so this stays a register term
-  // and keeps the long path from rst_n out of the lookup.
   assign req_ready = ready_q & !accept_blocks;
 
   // ===========================================================================

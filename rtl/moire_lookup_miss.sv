@@ -36,6 +36,8 @@ module moire_lookup_miss
   input  logic [MISS_ID_W-1:0]         fill_id,
   input  logic [1:0]                   fill_sector,
   output logic                         fill_pending,
+  output logic                         fill_after,
+  output logic                         fill_after_both,
   output logic                         pick_slot,
   output logic [MISS_ID_W-2:0]         pick_entry,
   output logic [1:0]                   pick_sector,
@@ -186,6 +188,17 @@ module moire_lookup_miss
   logic [SECTORS-1:0]                   pick_bit;
 
   assign fill_pending = |record_valid;
+
+  // records left after this edge, for the port's slot claims
+  logic [FILL_SLOTS-1:0] record_next;
+
+  for (genvar s = 0; s < FILL_SLOTS; s++) begin : g_record_next
+    assign record_next[s] = (fill_valid & (fill_slot == 1'(s)))
+                          | (record_valid[s] & !(fill_issue & (pick_slot == 1'(s))));
+  end
+
+  assign fill_after      = |record_next;
+  assign fill_after_both = &record_next;
   assign pick_slot    = !record_valid[0];
   assign pick_id      = record_id[pick_slot];
   assign pick_index   = pick_id[ENTRY_W-1:0];

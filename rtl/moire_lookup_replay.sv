@@ -52,6 +52,9 @@ module moire_lookup_replay
 
   // counts
   output logic                   woken_any,
+  output logic                   woken_after,
+  output logic                   woken_after_many,
+  output logic                   candidate_next,
   output logic [5:0]             occupancy,
   output logic [ENTRY_W:0]       free_count
 );
@@ -116,6 +119,36 @@ module moire_lookup_replay
   end
 
   assign woken_any = |woken;
+
+  // Woken entries left after this edge, for the port's slot claims. The next
+  // candidate is one of them, so at least two are needed for one to remain
+  // after it issues.
+  localparam int TREE_LEVELS = 6;
+
+  logic [DEPTH-1:0] woken_left;
+  logic [63:0]      woken_some [TREE_LEVELS+1];
+  logic [63:0]      woken_many [TREE_LEVELS+1];
+
+  always_comb begin
+    woken_left = woken;
+    if (hook_replay_issue) begin
+      woken_left[candidate_entry_q] = 1'b0;
+    end
+    woken_some[0] = 64'(woken_left);
+    woken_many[0] = '0;
+    for (int level = 0; level < TREE_LEVELS; level++) begin
+      woken_some[level+1] = '0;
+      woken_many[level+1] = '0;
+      for (int i = 0; i < (32 >> level); i++) begin
+        woken_some[level+1][i] = woken_some[level][2*i] | woken_some[level][2*i+1];
+        woken_many[level+1][i] = woken_many[level][2*i] | woken_many[level][2*i+1]
+                               | (woken_some[level][2*i] & woken_some[level][2*i+1]);
+      end
+    end
+  end
+
+  assign woken_after      = woken_some[TREE_LEVELS][0];
+  assign woken_after_many = woken_many[TREE_LEVELS][0];
 
   // The two lowest free entries are registered a cycle ahead. When the park
   // one edge earlier took the first of them, the second is used, since that
@@ -393,6 +426,7 @@ module moire_lookup_replay
   end
 
   assign candidate_valid = candidate_valid_q;
+  assign candidate_next  = pick_valid;
   assign candidate_entry = candidate_entry_q;
   assign candidate_fault = entry_fault[candidate_entry_q];
 

@@ -18,6 +18,7 @@ module moire_lookup_xlat
 
   // response waiting for its slot
   output logic                         pending,
+  output logic                         pending_next,
   output logic [XLAT_ID_W-2:0]         pending_entry,
   output logic                         pending_fault,
   input  logic                         issue,
@@ -173,6 +174,7 @@ module moire_lookup_xlat
                         & entry_sent[arriving_entry];
 
   assign pending       = response_valid;
+  assign pending_next  = response_valid_next;
   assign pending_entry = response_entry;
   assign pending_fault = response_fault;
 
@@ -189,7 +191,6 @@ module moire_lookup_xlat
     end
   end
 
-  // The top gates the port with its reset, so ready stays a register here.
   assign l2tlb_rsp_ready = ready_q;
 
   always_ff @(posedge clk) begin

@@ -59,12 +59,17 @@ module moire_top_fill
     if (!rst_n) begin
       slot_busy      <= '0;
       noc_fill_ready <= 1'b0;
-      fill_valid     <= 1'b0;
     end else begin
       slot_busy      <= slot_busy_next;
       noc_fill_ready <= ~&slot_busy_next;
-      fill_valid     <= accept;
     end
+  end
+
+  // A beat taken at the edge at which the core reset acts still reaches the
+  // lookup's generation counts, so this register has no reset. The lookup and
+  // the banks drop a beat that arrives in reset.
+  always_ff @(posedge clk) begin
+    fill_valid <= accept;
   end
 
   // ---------------------------------------------------------------------------

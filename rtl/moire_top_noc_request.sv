@@ -103,19 +103,21 @@ module moire_top_noc_request
       noc_req_kind  <= NOC_READ;
       skid_valid    <= 1'b0;
       write_sent    <= 1'b0;
-      read_sent     <= 1'b0;
     end else begin
       noc_req_valid <= ~out_free | skid_valid | upstream_fire;
       skid_valid    <= ~out_free & (skid_valid | upstream_fire);
       write_sent    <= noc_req_valid & noc_req_ready & (noc_req_kind == NOC_WRITE);
-      read_sent     <= noc_req_valid & noc_req_ready & (noc_req_kind == NOC_READ);
       if (out_load)
         noc_req_kind <= skid_valid ? skid_kind : miss_kind;
     end
   end
 
-  // beat count of the READ taken, for the lookup's generation counts
+  // READ taken, for the lookup's generation counts
+  //
+  // This register has no reset, so that a READ taken at the edge at which the
+  // core reset acts is still counted.
   always_ff @(posedge clk) begin
+    read_sent            <= noc_req_valid & noc_req_ready & (noc_req_kind == NOC_READ);
     read_sent_generation <= noc_req_id[MISS_ID_W-1];
     read_sent_beats      <= 3'(noc_req_sector_mask[0]) + 3'(noc_req_sector_mask[1])
                           + 3'(noc_req_sector_mask[2]) + 3'(noc_req_sector_mask[3]);

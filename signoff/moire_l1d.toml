@@ -146,11 +146,10 @@ to     = ["u_ring_reset_sync.rst_out_n", "u_ring_reset_sync.stage1"]
 reason = "ring reset, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["rst_n"]
-to     = ["u_core_reset_sync.rst_out_n", "u_core_reset_sync.stage1", "u_north_port_reset_sync.rst_out_n",
-          "u_north_port_reset_sync.stage1", "u_south_port_reset_sync.rst_out_n", "u_south_port_reset_sync.stage1"]
-reason = "core reset, asserted asynchronously and released through its synchronizers"
+to     = ["u_core_reset_sync.stage1"]
+reason = "core reset, asserted asynchronously and synchronized on both edges"
 
 # The lookup takes the synchronized ring reset into its ring stages and
 # through a synchronizer of its own into its core domain, which its own

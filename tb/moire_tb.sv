@@ -216,7 +216,7 @@ module moire_tb;
   // Both resets are low together from before the first clock edge, so this is
   // the power-on reset.
   task automatic power_up();
-    repeat (16) @(posedge clk);
+    repeat (POWER_ON_CYCLES) @(posedge clk);
     #0.3;
     rst_n         = 1'b1;
     core_rise     = cycle;
@@ -230,10 +230,10 @@ module moire_tb;
     wait_ready();
   endtask
 
-  // Everything in flight is forgotten once the reset has acted on the edge
-  // after its assertion.
+  // Everything in flight is forgotten once the reset has acted at its reset
+  // edge.
   task automatic forget();
-    loads_discarded(core_fall + 1);
+    loads_discarded(reset_edge());
     foreach (outstanding[tag])
       tag_busy[tag] = 1'b0;
     outstanding.delete();
@@ -246,11 +246,13 @@ module moire_tb;
     miss_count  = 0;
   endtask
 
+  // Returns once the reset edge has passed.
   task automatic core_reset_fall();
     rst_n         = 1'b0;
     core_in_reset = 1'b1;
     core_fall     = cycle;
-    @(posedge clk);
+    while (cycle < reset_edge())
+      @(posedge clk);
     @(negedge clk);
     forget();
   endtask
@@ -261,26 +263,79 @@ module moire_tb;
     core_reset_fall();
   endtask
 
-  task automatic core_reset_release();
-    @(posedge clk);
-    #0.3;
+  task automatic core_reset_rise();
     rst_n         = 1'b1;
     core_rise     = cycle;
     core_in_reset = 1'b0;
     generation    = !generation;
   endtask
 
-  task automatic ring_reset(int hold);
-    @(posedge ring_clk);
-    #3.3;
+  task automatic core_reset_release();
+    @(posedge clk);
+    #0.3;
+    core_reset_rise();
+  endtask
+
+  task automatic ring_reset_fall();
     ring_rst_n    = 1'b0;
     ring_in_reset = 1'b1;
     ring_fall     = ring_cycle;
-    repeat (hold) @(posedge ring_clk);
-    #4.1;
+  endtask
+
+  task automatic ring_reset_rise();
     ring_rst_n    = 1'b1;
     ring_rise     = ring_cycle;
     ring_in_reset = 1'b0;
+  endtask
+
+  task automatic ring_reset(int hold);
+    @(posedge ring_clk);
+    #3.3;
+    ring_reset_fall();
+    repeat (hold) @(posedge ring_clk);
+    #4.1;
+    ring_reset_rise();
+  endtask
+
+  // Both resets low together for the power-on time, while the NoC and the
+  // L2 TLB hold nothing of this core
+  task automatic power_cycle();
+    settle();
+    ring_wait();
+    @(posedge clk);
+    #0.25;
+    ring_reset_fall();
+    core_reset_fall();
+    power_on   = 1'b1;
+    generation = 1'b0;
+    power_up();
+  endtask
+
+  // A core reset with a ring reset overlapping it. Times are clk cycles from
+  // the fall of rst_n, and the ring reset may start before it.
+  task automatic overlapped_reset(int core_length, int ring_start, int ring_length);
+    int first;
+    int last;
+
+    ring_wait();
+    if (core_length <= RESET_EDGE)
+      error($sformatf("a core reset of %0d cycles ends before its reset edge", core_length));
+    first = ring_start < 0 ? ring_start : 0;
+    last  = core_length > ring_start + ring_length ? core_length : ring_start + ring_length;
+    for (int t = first; t <= last; t++) begin
+      @(posedge clk);
+      #0.25;
+      if (t == ring_start)
+        ring_reset_fall();
+      if (t == 0)
+        fork
+          core_reset_fall();
+        join_none
+      if (t == ring_start + ring_length)
+        ring_reset_rise();
+      if (t == core_length)
+        core_reset_rise();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2526,10 +2581,716 @@ module moire_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Reset overlap: generation counts across resets of both domains
+  // ---------------------------------------------------------------------------
+
+  int part = 0;   // +part=N runs that part of a directed test alone
+
+  function automatic logic part_on(int number);
+    return part == 0 || part == number;
+  endfunction
+
+  task automatic core_reset_alone(int hold = 8);
+    core_reset_assert();
+    cycles(hold);
+    core_reset_release();
+  endtask
+
+  task automatic use_generation(logic value);
+    if (generation != value) begin
+      core_reset_alone();
+      wait_ready();
+    end
+  endtask
+
+  // Waits for the answers only, while beats or translations may be held
+  task automatic wait_answered(int limit = 2000);
+    int unsigned start;
+
+    start = cycle;
+    while (lsu_queue.size() > 0 || outstanding.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("%0d requests queued and %0d unanswered after %0d cycles", lsu_queue.size(), outstanding.size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic translate(vpn_t page);
+    load(address(page, 511), 4'b0001, 50);
+    wait_answered();
+  endtask
+
+  task automatic wait_drained(logic value, int limit = 2000);
+    int unsigned start;
+
+    start = cycle;
+    while (pending_beats_of[value] > 0 || pending_translations_of[value] > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("%0d fill beats and %0d translations of generation %0d still held by the models",
+                        pending_beats_of[value], pending_translations_of[value], value));
+        return;
+      end
+    end
+  endtask
+
+  // With nothing of the generation taken up outstanding, the sweep ends
+  // within the limit.
+  task automatic sweep_ends(string what);
+    while (!lsu_req_ready && cycle < core_rise + SWEEP_LIMIT)
+      @(posedge clk);
+    if (!lsu_req_ready)
+      error($sformatf("%s: lsu_req_ready still low %0d cycles after rst_n rose, with nothing of generation %0d outstanding",
+                      what, SWEEP_LIMIT, generation));
+    while (!lsu_req_ready && cycle < core_rise + 3000)
+      @(posedge clk);
+  endtask
+
+  // With responses of the generation taken up held back, the sweep must not
+  // end, and a request shown through it is taken at the first ready edge
+  // once they have been delivered.
+  task automatic sweep_waits(string what, logic [VA_W-1:0] va, output int unsigned accepted);
+    load(va);
+    accepted = loads_accepted;
+    cycles(SWEEP_LIMIT + 100);
+    if (lsu_req_ready || loads_accepted != accepted)
+      error($sformatf("%s: lsu_req_ready rose while responses of generation %0d were outstanding", what, generation));
+  endtask
+
+  task automatic first_ready_takes(string what, int unsigned accepted);
+    int unsigned start;
+
+    start = cycle;
+    while (!lsu_req_ready && cycle - start < 3000)
+      @(posedge clk);
+    @(negedge clk);
+    if (loads_accepted != accepted + 1)
+      error($sformatf("%s: the request shown through the sweep was not taken at the first ready edge, cycle %0d", what, cycle));
+  endtask
+
+  function automatic void generation_used(string what);
+    if (last_request_id[XLAT_ID_W-1] != generation)
+      error($sformatf("%s: L2 TLB request id %h carries generation %0d, expected %0d",
+                      what, last_request_id, last_request_id[XLAT_ID_W-1], generation));
+    if (last_read_id[MISS_ID_W-1] != generation)
+      error($sformatf("%s: READ id %h carries generation %0d, expected %0d",
+                      what, last_read_id, last_read_id[MISS_ID_W-1], generation));
+  endfunction
+
+  // Sixteen beats or one translation of generation 1 held across an overlap
+  // of both resets, delivered after its sweep, then a core reset alone that
+  // takes generation 1 up again
+  task automatic overlap_then_core_reset(logic translation);
+    vpn_t        page;
+    int unsigned start;
+    string       what;
+
+    use_generation(1'b1);
+    if (translation) begin
+      page     = map(301, 21);
+      tlb_hold = 1'b1;
+      load(address(page, 3));
+      wait_translations(1, 1);
+      what     = "core reset after one translation of generation 1 held across an overlap of both resets";
+    end else begin
+      page      = map(300, 20);
+      translate(page);
+      start     = miss_count;
+      fill_hold = 1'b1;
+      for (int k = 0; k < 4; k++)
+        load(address(page, 10 + k), 4'b1111, 60);
+      wait_reads(start + 4);
+      what      = "core reset after 16 fill beats of generation 1 held across an overlap of both resets";
+    end
+    cycles(20);
+    if (pending_beats_of[1] != (translation ? 0 : 16) || pending_translations_of[1] != (translation ? 1 : 0))
+      error($sformatf("%0d fill beats and %0d translations of generation 1 held before the overlap",
+                      pending_beats_of[1], pending_translations_of[1]));
+
+    overlapped_reset(10, 0, 10);
+    wait_ready();
+    release_fills(1, 4);
+    release_translations(2);
+    wait_drained(1'b1);
+    cycles(20);
+
+    core_reset_alone();
+    sweep_ends(what);
+    settle();
+  endtask
+
+  // Four READs of generation 0 held across an overlap of both resets, which
+  // flips the generation, so four new misses take new ids and their loads
+  // get their own lines' data when the old beats arrive first
+  task automatic overlap_reused_entries();
+    vpn_t            page;
+    logic [VA_W-1:0] old_lines [4];
+    logic [VA_W-1:0] new_lines [4];
+    int unsigned     start;
+
+    use_generation(1'b0);
+    page = map(302, 22);
+    for (int k = 0; k < 4; k++) begin
+      old_lines[k] = address(page, 20 + k);
+      new_lines[k] = address(page, 40 + k);
+      hold_line(old_lines[k], 1'b1);
+      hold_line(new_lines[k], 1'b1);
+    end
+    translate(page);
+    start = miss_count;
+    foreach (old_lines[k])
+      load(old_lines[k], 4'b1111, 60);
+    wait_reads(start + 4);
+    cycles(20);
+
+    overlapped_reset(10, 0, 10);
+    wait_ready();
+    translate(page);
+    start = miss_count;
+    foreach (new_lines[k])
+      load(new_lines[k], 4'b1111, 60);
+    wait_reads(start + 4);
+    generation_used("misses after an overlap of both resets");
+    cycles(20);
+
+    foreach (old_lines[k])
+      hold_line(old_lines[k], 1'b0);
+    wait_drained(1'b0);
+    cycles(40);
+    if (outstanding.size() != 4)
+      error($sformatf("%0d of the four loads that missed after an overlap of both resets answered from the beats of the READs before it",
+                      4 - outstanding.size()));
+    foreach (new_lines[k])
+      hold_line(new_lines[k], 1'b0);
+    settle();
+  endtask
+
+  // A READ and a translation of generation 0 held across a core reset that a
+  // ring reset overlaps. The generation flips, the next requests carry the
+  // new value, and the core reset after that waits for the held responses.
+  task automatic overlap_keeps_counts(string what, int index, int core_length, int ring_start, int ring_length);
+    vpn_t            page;
+    vpn_t            waiting;
+    vpn_t            fresh;
+    logic [VA_W-1:0] held;
+    int unsigned     start;
+    int unsigned     accepted;
+
+    use_generation(1'b0);
+    page    = map(303 + 3 * index, 23 + index);
+    waiting = map(304 + 3 * index, 33 + index);
+    fresh   = map(305 + 3 * index, 43 + index);
+    held    = address(page, 60);
+    translate(page);
+    hold_line(held, 1'b1);
+    start = miss_count;
+    load(held, 4'b1111, 60);
+    wait_reads(start + 1);
+    tlb_hold = 1'b1;
+    load(address(waiting, 5));
+    wait_translations(0, 1);
+    cycles(20);
+
+    overlapped_reset(core_length, ring_start, ring_length);
+    wait_ready();
+    tlb_generation_only = 1;
+    tlb_hold            = 1'b0;
+    load(address(fresh, 7), 4'b1111, 60);
+    wait_answered();
+    generation_used(what);
+
+    core_reset_alone();
+    sweep_waits({"core reset after a ", what}, address(fresh, 9), accepted);
+    hold_line(held, 1'b0);
+    tlb_generation_only = -1;
+    first_ready_takes({"core reset after a ", what}, accepted);
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Transfers at the reset edge
+  // ---------------------------------------------------------------------------
+
+  // rst_n falls just after an edge, so its reset edge is known ahead.
+  task automatic reset_after_edge(output int unsigned edge_at);
+    @(posedge clk);
+    #0.25;
+    edge_at = cycle + RESET_EDGE;
+  endtask
+
+  task automatic read_at_reset_edge();
+    vpn_t            page;
+    logic [VA_W-1:0] line;
+    logic [VA_W-1:0] later;
+    int unsigned     edge_at;
+    int unsigned     start;
+    int unsigned     accepted;
+
+    page  = map(320, 50);
+    line  = address(page, 80);
+    later = address(page, 81);
+    translate(page);
+    hold_line(line, 1'b1);
+    noc_ready_hold = 1'b1;
+    load(line, 4'b1111, 60);
+    start = cycle;
+    while (!noc_req_valid && cycle - start < 200)
+      @(posedge clk);
+    cycles(3);
+
+    reset_after_edge(edge_at);
+    noc_ready_edge = edge_at;
+    core_reset_fall();
+    noc_ready_hold = 1'b0;
+    noc_ready_edge = 0;
+    if (last_read_at != edge_at)
+      error($sformatf("READ of line %h offered with noc_req_ready low, which rose for the reset edge alone (cycle %0d): last READ taken at cycle %0d",
+                      physical_line(line), edge_at, last_read_at));
+    cycles(8);
+    core_reset_release();
+    wait_ready();
+
+    core_reset_alone();
+    hold_line(later, 1'b1);
+    sweep_waits("second core reset after a READ taken at the reset edge", later, accepted);
+    hold_line(line, 1'b0);
+    first_ready_takes("second core reset after a READ taken at the reset edge", accepted);
+    start = cycle;
+    while (outstanding.size() > 0 && miss_count == 0 && cycle - start < 500)
+      @(posedge clk);
+    cycles(40);
+    hold_line(later, 1'b0);
+    settle();
+  endtask
+
+  task automatic beat_at_reset_edge();
+    vpn_t            page;
+    logic [VA_W-1:0] line;
+    logic            value;
+    int unsigned     edge_at;
+    int unsigned     start;
+
+    page  = map(321, 51);
+    line  = address(page, 90);
+    value = generation;
+    translate(page);
+    hold_line(line, 1'b1);
+    start = miss_count;
+    load(line, 4'b1111, 60);
+    wait_reads(start + 1);
+    cycles(20);
+
+    reset_after_edge(edge_at);
+    fill_show_id   = last_read_id;
+    fill_show_edge = edge_at;
+    core_reset_fall();
+    fill_show_edge = 0;
+    if (last_beat_at != edge_at)
+      error($sformatf("fill beat of READ id %h shown for the reset edge alone (cycle %0d): last beat taken at cycle %0d",
+                      fill_show_id, edge_at, last_beat_at));
+    cycles(8);
+    core_reset_release();
+    wait_ready();
+    hold_line(line, 1'b0);
+    wait_drained(value);
+    cycles(20);
+
+    core_reset_alone();
+    sweep_ends("core reset after a fill beat taken at the reset edge and the rest of its READ delivered");
+    settle();
+  endtask
+
+  task automatic answer_at_reset_edge();
+    vpn_t        page;
+    int unsigned edge_at;
+
+    page     = map(322, 52);
+    tlb_hold = 1'b1;
+    load(address(page, 3));
+    wait_translations(generation, 1);
+    cycles(20);
+
+    reset_after_edge(edge_at);
+    tlb_show_id   = last_request_id;
+    tlb_show_edge = edge_at;
+    core_reset_fall();
+    tlb_show_edge = 0;
+    tlb_hold      = 1'b0;
+    if (last_answer_at != edge_at)
+      error($sformatf("translation response id %h shown for the reset edge alone (cycle %0d): last response taken at cycle %0d",
+                      tlb_show_id, edge_at, last_answer_at));
+    cycles(8);
+    core_reset_release();
+    wait_ready();
+
+    core_reset_alone();
+    sweep_ends("core reset after a translation response taken at the reset edge");
+    settle();
+  endtask
+
+  task automatic request_at_reset_edge();
+    vpn_t        page;
+    vpn_t        later;
+    int unsigned edge_at;
+    int unsigned start;
+    int unsigned accepted;
+
+    page           = map(323, 53);
+    later          = map(324, 54);
+    tlb_ready_hold = 1'b1;
+    tlb_hold       = 1'b1;
+    load(address(page, 3));
+    start = cycle;
+    while (!l2tlb_req_valid && cycle - start < 200)
+      @(posedge clk);
+    cycles(3);
+
+    reset_after_edge(edge_at);
+    tlb_ready_edge = edge_at;
+    core_reset_fall();
+    tlb_ready_hold = 1'b0;
+    tlb_ready_edge = 0;
+    if (last_request_at != edge_at)
+      error($sformatf("L2 TLB request of vpn %h offered with l2tlb_req_ready low, which rose for the reset edge alone (cycle %0d): last request taken at cycle %0d",
+                      page, edge_at, last_request_at));
+    cycles(8);
+    core_reset_release();
+    wait_ready();
+
+    core_reset_alone();
+    sweep_waits("second core reset after an L2 TLB request taken at the reset edge", address(later, 3), accepted);
+    release_translations(2);
+    first_ready_takes("second core reset after an L2 TLB request taken at the reset edge", accepted);
+    settle();
+  endtask
+
+  task automatic run_reset_overlap();
+    // Overlaps of both resets
+    if (part_on(1))
+      overlap_then_core_reset(1'b0);
+    if (part_on(2))
+      overlap_then_core_reset(1'b1);
+    if (part_on(3))
+      overlap_reused_entries();
+    if (part_on(4))
+      overlap_keeps_counts("ring reset from two cycles before the release of rst_n", 0, 30, 28, 40);
+    if (part_on(5))
+      overlap_keeps_counts("24-cycle overlap of both resets", 1, OVERLAP_LIMIT, 0, OVERLAP_LIMIT);
+    if (part_on(6))
+      overlap_keeps_counts("24-cycle overlap ended by the ring reset", 2, 40, -6, OVERLAP_LIMIT + 6);
+
+    // Transfers at the reset edge
+    if (part_on(7))
+      read_at_reset_edge();
+    if (part_on(8))
+      beat_at_reset_edge();
+    if (part_on(9))
+      answer_at_reset_edge();
+    if (part_on(10))
+      request_at_reset_edge();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Port slots: accept edges around the design's own slot claims
+  // ---------------------------------------------------------------------------
+
+  logic [VA_W-1:0] hot_lines [$];
+
+  // Resident lines for hit streams, warmed while older beats or translations
+  // may still be held
+  task automatic warm_hot(vpn_t page);
+    hot_lines.delete();
+    for (int k = 0; k < 16; k++) begin
+      hot_lines.push_back(address(page, k));
+      load(hot_lines[k], 4'b1111, 100);
+    end
+    wait_answered();
+    cycles(MARGIN + 8);
+  endtask
+
+  // The request after the first recorded one is accepted a given number of
+  // edges later.
+  function automatic void next_accepted(string what, int first, int edges);
+    if (accept_log.size() < first + 2)
+      error($sformatf("%s: %0d requests recorded", what, accept_log.size()));
+    else if (accept_log[first + 1].when != accept_log[first].when + edges)
+      error($sformatf("%s accepted at cycle %0d: next request accepted at cycle %0d, expected edge %0d (cycle %0d)",
+                      what, accept_log[first].when, accept_log[first + 1].when, edges, accept_log[first].when + edges));
+  endfunction
+
+  localparam int ITEM_BEAT   = 0;
+  localparam int ITEM_ANSWER = 1;
+  localparam int ITEM_WAKE   = 2;
+  localparam int ITEM_WINDOW = 60;    // cycles watched after the item is let through
+
+  // Load hits are offered in every cycle while one item is let through: a
+  // beat or a translation response shown for one edge, or the fill of a
+  // held line that wakes its parked loads. Counts the edges at which the
+  // port is closed.
+  task automatic closed_edges(string what, int item, int id, logic [VA_W-1:0] line, int fewest, int most);
+    int unsigned taken;
+    int unsigned start;
+    int unsigned at;
+    int          closed;
+    int          empty;
+    string       edges;
+
+    for (int n = 0; n < 120; n++)
+      load(hot_lines[$urandom_range(15)], 4'b1111, 100);
+    taken = loads_accepted;
+    start = cycle;
+    while (loads_accepted < taken + 20 && cycle - start < 200)
+      @(posedge clk);
+
+    record_start();
+    start = cycle;
+    case (item)
+      ITEM_BEAT: begin
+        fill_show_id   = MISS_ID_W'(id);
+        fill_show_edge = cycle + 2;
+      end
+      ITEM_ANSWER: begin
+        tlb_show_id   = XLAT_ID_W'(id);
+        tlb_show_edge = cycle + 2;
+      end
+      default:
+        hold_line(line, 1'b0);
+    endcase
+    while (last_beat_at <= start && last_answer_at <= start && cycle - start < 40)
+      @(posedge clk);
+    at = cycle;
+    fill_show_edge = 0;
+    tlb_show_edge  = 0;
+    cycles(ITEM_WINDOW);
+    recording = 1'b0;
+
+    closed = 0;
+    empty  = 0;
+    edges  = "";
+    foreach (idle_log[i])
+      if (idle_log[i].ready) begin
+        empty++;
+      end else begin
+        closed++;
+        edges = {edges, $sformatf(" %0d", idle_log[i].when)};
+      end
+    if (at - start >= 40)
+      error($sformatf("%s: not taken in 40 cycles", what));
+    else if (empty > 0 || lsu_queue.size() == 0)
+      error($sformatf("%s: the stream of load hits left %0d slots empty", what, empty));
+    else if (closed < fewest || closed > most)
+      error($sformatf("%s taken at cycle %0d: port closed at %0d edges (%s ) in a stream of load hits, expected %s",
+                      what, at, closed, edges, fewest == most ? $sformatf("%0d", most) : $sformatf("%0d to %0d", fewest, most)));
+    drain();
+    cycles(20);
+  endtask
+
+  task automatic run_port_slots();
+    vpn_t            hot_page;
+    vpn_t            store_page;
+    vpn_t            other_page;
+    vpn_t            untranslated;
+    vpn_t            old_page;
+    logic [VA_W-1:0] resident [$];
+    logic [VA_W-1:0] line;
+    logic            value;
+    int unsigned     start;
+    int unsigned     taken;
+    int              beat_id;
+    int              answer_id;
+
+    hot_page   = map(330, 60);
+    store_page = map(331, 61);
+    other_page = map(332, 62);
+    for (int k = 0; k < 10; k++)
+      resident.push_back(address(store_page, 100 + k));
+    resident.push_back(address(other_page, 120));
+    resident.push_back(address(other_page, 121));
+    warm(resident);
+    warm_hot(hot_page);
+
+    // Guarded store to a new page, then 3 cycles after a load of its line
+    if (part_on(1)) begin
+      store(resident[0], 4'b1111, 0);
+      settle();
+      record_start();
+      store(resident[10], 4'b1111, 0);
+      for (int n = 0; n < 8; n++)
+        load(hot_lines[n], 4'b1111, 100);
+      drain();
+      cycles(12);
+      recording = 1'b0;
+      next_accepted("guarded store to a new page", 0, 4);
+      settle();
+
+      record_start();
+      load(resident[11], 4'b1111, 100);
+      load(hot_lines[0], 4'b1111, 100);
+      load(hot_lines[1], 4'b1111, 100);
+      store(resident[11], 4'b1111, 0);
+      for (int n = 0; n < 8; n++)
+        load(hot_lines[2 + n], 4'b1111, 100);
+      drain();
+      cycles(12);
+      recording = 1'b0;
+      if (accept_log.size() < 4 || accept_log[3].when != accept_log[0].when + 3)
+        error("the store was not accepted 3 cycles after the load of its line");
+      else
+        next_accepted("guarded store 3 cycles after a load of its line", 3, 4);
+      settle();
+    end
+
+    // The last replay-queue entry, reached by loads offered 12 cycles apart
+    if (part_on(2)) begin
+      untranslated = map(333, 63);
+      tlb_hold     = 1'b1;
+      for (int n = 0; n < REPLAY_DEPTH - 1; n++) begin
+        taken = loads_accepted;
+        load(address(untranslated, 5), 4'b0001, 50);
+        start = cycle;
+        while (loads_accepted == taken && cycle - start < 40)
+          @(posedge clk);
+        if (loads_accepted == taken)
+          error($sformatf("load %0d of a page whose translation is held not accepted in 40 cycles", n + 1));
+        cycles(11);
+      end
+      cycles(20);
+      status_read(status_word(REPLAY_DEPTH - 1, 0, 1'b0));
+      taken = loads_accepted;
+      load(address(untranslated, 6), 4'b0001, 50);
+      start = cycle;
+      while (loads_accepted == taken && cycle - start < 40)
+        @(posedge clk);
+      if (loads_accepted == taken)
+        error($sformatf("with %0d loads parked for a held translation and none in flight, one more load not accepted in 40 cycles",
+                        REPLAY_DEPTH - 1));
+      cycles(20);
+      taken = loads_accepted;
+      load(address(untranslated, 7), 4'b0001, 50);
+      cycles(40);
+      if (loads_accepted != taken)
+        error($sformatf("a load accepted with all %0d replay-queue entries parked", REPLAY_DEPTH));
+      release_translations(2);
+      settle();
+    end
+
+    // A fill beat of a parked load's READ, one of four
+    if (part_on(3)) begin
+      line = address(hot_page, 300);
+      hold_line(line, 1'b1);
+      start = miss_count;
+      load(line, 4'b1111, 60);
+      wait_reads(start + 1);
+      cycles(30);
+      closed_edges("fill beat for a parked load", ITEM_BEAT, last_read_id, line, 1, 1);
+      hold_line(line, 1'b0);
+      settle();
+    end
+
+    // A fill beat and a translation response of the old generation
+    if (part_on(4)) begin
+      old_page = map(334, 0);
+      line     = address(hot_page, 310);
+      value    = generation;
+      hold_line(line, 1'b1);
+      start    = miss_count;
+      load(line, 4'b1111, 60);
+      wait_reads(start + 1);
+      beat_id  = last_read_id;
+      tlb_hold = 1'b1;
+      load(address(old_page, 3));
+      wait_translations(value, 1);
+      answer_id = last_request_id;
+      cycles(20);
+      core_reset_alone();
+      wait_ready();
+      tlb_generation_only = !value;
+      tlb_hold            = 1'b0;
+      warm_hot(hot_page);
+      closed_edges("fill beat of the old generation", ITEM_BEAT, beat_id, line, 1, 1);
+      closed_edges("translation response of the old generation", ITEM_ANSWER, answer_id, line, 0, 1);
+      hold_line(line, 1'b0);
+      tlb_generation_only = -1;
+      settle();
+    end
+
+    // Woken replays, alone and in bursts, behind a fill beat and behind a
+    // faulting translation. B0 keeps the port open for them below the
+    // threshold, so they wait for the end of the stream there.
+    if (part_on(5)) begin
+      for (int k = 1; k <= 8; k = 2 * k) begin
+        line = address(hot_page, 320 + k);
+        hold_line(line, 1'b1);
+        for (int n = 0; n < k; n++)
+          load(line, 4'b0001, 60);
+        drain();
+        cycles(40);
+        closed_edges($sformatf("fill beat waking %0d parked loads", k), ITEM_WAKE, 0, line,
+                     replay_first(k) ? 1 + k : 1, replay_first(k) ? 1 + k : 1);
+        settle();
+      end
+
+      untranslated = page_vpn(335, 1);
+      tlb_hold     = 1'b1;
+      for (int n = 0; n < 2; n++)
+        load(address(untranslated, 9), 4'b0001, 60);
+      wait_translations(generation, 1);
+      answer_id = last_request_id;
+      drain();
+      cycles(40);
+      closed_edges("faulting translation response waking 2 parked loads", ITEM_ANSWER, answer_id, line,
+                   replay_first(2) ? 3 : 1, replay_first(2) ? 3 : 1);
+      tlb_hold = 1'b0;
+      settle();
+    end
+
+    // Stores while the NoC takes nothing: seven WRITEs waiting leave room
+    // for an eighth store
+    if (part_on(6)) begin
+      store(resident[0], 4'b1111, 0);
+      settle();
+      noc_ready_hold = 1'b1;
+      taken = stores_accepted;
+      for (int n = 1; n < 8; n++)
+        store(resident[n], 4'b1111, 0);
+      start = cycle;
+      while (stores_accepted < taken + 7 && cycle - start < 100)
+        @(posedge clk);
+      cycles(40);
+      if (writes.size() != 7)
+        error($sformatf("%0d WRITEs waiting for noc_req_ready, expected 7", writes.size()));
+      store(resident[8], 4'b1111, 0);
+      start = cycle;
+      while (stores_accepted < taken + 8 && cycle - start < 60)
+        @(posedge clk);
+      if (stores_accepted != taken + 8)
+        error($sformatf("eighth store not accepted in 60 cycles with %0d WRITEs waiting for noc_req_ready", writes.size()));
+      noc_ready_hold = 1'b0;
+      settle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
   string test;
+  string tests [$];
+
+  // A run may name several tests, separated by commas, with a power-on reset
+  // between them.
+  function automatic void split_tests(string list);
+    int first;
+
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
   // Both resets start high and fall before the first clock edge. A random
   // start may already hold them low at time 0, and with no falling edge the
@@ -2541,6 +3302,7 @@ module moire_tb;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     trace = $test$plusargs("trace");
+    void'($value$plusargs("part=%d", part));
     for (int t = 0; t < TAGS; t++)
       tag_busy[t] = 1'b0;
     forget_contents();
@@ -2549,21 +3311,28 @@ module moire_tb;
     rst_n      = 1'b0;
     ring_rst_n = 1'b0;
     power_up();
-    case (test)
-      "workload":    run_workload();
-      "mixed":       run_mixed();
-      "wake_burst":  run_wake_burst();
-      "gather":      run_gather();
-      "faults":      run_faults();
-      "core_reset":  run_core_reset();
-      "store_order": run_store_order();
-      "victim":      run_victim();
-      "wt_stall":    run_wt_stall();
-      "ring":        run_ring();
-      "partial":     run_partial();
-      "translation": run_translation();
-      default:       error($sformatf("no run named %s", test));
-    endcase
+    split_tests(test);
+    foreach (tests[i]) begin
+      if (i > 0)
+        power_cycle();
+      case (tests[i])
+        "workload":      run_workload();
+        "mixed":         run_mixed();
+        "wake_burst":    run_wake_burst();
+        "gather":        run_gather();
+        "faults":        run_faults();
+        "core_reset":    run_core_reset();
+        "store_order":   run_store_order();
+        "victim":        run_victim();
+        "wt_stall":      run_wt_stall();
+        "ring":          run_ring();
+        "partial":       run_partial();
+        "translation":   run_translation();
+        "reset_overlap": run_reset_overlap();
+        "port_slots":    run_port_slots();
+        default:         error($sformatf("no run named %s", tests[i]));
+      endcase
+    end
     settle();
     ring_wait();
     for (int n = 0; n < FLAG_DELAY + 2 && flag_reads.size() > 0; n++)

@@ -123,10 +123,10 @@ module moire_tb_checker
   // Ports in reset and sweep
   // ---------------------------------------------------------------------------
 
-  // The ready outputs fall with rst_n, the other outputs at the first edge of
-  // the reset. In the sweep the fill and translation ports take and drop
-  // whatever arrives, and the sweep waits for every response still carrying
-  // the generation it takes up.
+  // Every handshake output takes its reset value at the reset edge, so from
+  // the edge after it the readys and valids are low. In the sweep the fill
+  // and translation ports take and drop whatever arrives, and the sweep waits
+  // for every response still carrying the generation it takes up.
   task automatic port_rule(logic broken, string text);
     if (broken && reported_fall != core_fall) begin
       reported_fall = core_fall;
@@ -144,11 +144,11 @@ module moire_tb_checker
       deadline     = 0;
       fill_low_run = 0;
       xlat_low_run = 0;
-      if (cycle >= core_fall + 1)
+      if (cycle > reset_edge())
         port_rule(lsu_req_ready || noc_fill_ready || l2tlb_rsp_ready,
                   $sformatf("ready in reset: lsu_req_ready %0d noc_fill_ready %0d l2tlb_rsp_ready %0d",
                             lsu_req_ready, noc_fill_ready, l2tlb_rsp_ready));
-      if (cycle >= core_fall + 2)
+      if (cycle > reset_edge())
         port_rule(lsu_rsp_valid || noc_req_valid || l2tlb_req_valid,
                   $sformatf("valid in reset: lsu_rsp_valid %0d noc_req_valid %0d l2tlb_req_valid %0d",
                             lsu_rsp_valid, noc_req_valid, l2tlb_req_valid));
@@ -198,7 +198,7 @@ module moire_tb_checker
     logic [1:0]  values;
     string       allowed;
 
-    reset_at_edge[cycle % FLAG_HISTORY] = core_in_reset;
+    reset_at_edge[cycle % FLAG_HISTORY] = core_in_reset && cycle >= reset_edge();
     if (cycle > FLAG_DELAY) begin
       stepped = cycle - FLAG_DELAY;
       queue_bounds(stepped, may, sure);

@@ -82,6 +82,8 @@ module moire_tb_l2tlb
       translation_requests[l2tlb_req_vpn]++;
     else
       translation_requests[l2tlb_req_vpn] = 1;
+    last_request_at = cycle;
+    last_request_id = l2tlb_req_id;
   endtask
 
   task automatic take_answer();
@@ -91,7 +93,8 @@ module moire_tb_l2tlb
         break;
       end
     busy[shown.id] = 1'b0;
-    showing = 1'b0;
+    showing        = 1'b0;
+    last_answer_at = cycle;
     pending_translations--;
     translations_answered++;
     pending_translations_of[shown.id[XLAT_ID_W-1]]--;
@@ -101,9 +104,10 @@ module moire_tb_l2tlb
       translation_written(shown.vpn);
   endtask
 
-  // A request once offered must stay, unchanged, until it is taken.
+  // A request once offered must stay, unchanged, until it is taken or the
+  // reset edge has passed.
   always @(posedge clk) begin
-    if (waiting && core_live() && !core_in_reset && (!l2tlb_req_valid || {l2tlb_req_vpn, l2tlb_req_id} != offered))
+    if (waiting && core_live() && (!l2tlb_req_valid || {l2tlb_req_vpn, l2tlb_req_id} != offered))
       error($sformatf("translation request of vpn %h withdrawn or changed before it was taken", offered[VPN_W+XLAT_ID_W-1:XLAT_ID_W]));
     waiting = l2tlb_req_valid && !l2tlb_req_ready && core_live();
     offered = {l2tlb_req_vpn, l2tlb_req_id};
@@ -128,8 +132,18 @@ module moire_tb_l2tlb
     int choices [$];
 
     choices.delete();
-    l2tlb_req_ready = $urandom_range(99) < tlb_ready_percent;
+    if (tlb_ready_hold)
+      l2tlb_req_ready = cycle + 1 == tlb_ready_edge;
+    else
+      l2tlb_req_ready = $urandom_range(99) < tlb_ready_percent;
 
+    if (!showing && cycle + 1 == tlb_show_edge) begin
+      foreach (answers[i])
+        if (!showing && answers[i].id == tlb_show_id) begin
+          shown   = answers[i];
+          showing = 1'b1;
+        end
+    end
     if (!showing) begin
       foreach (answers[i])
         if (!held(answers[i]) && (!tlb_faults_first || answers[i].page.fault))

@@ -179,8 +179,10 @@ module moire_tb_lsu
   // ---------------------------------------------------------------------------
 
   // A request once shown stays until it is taken, except across a core reset.
+  // Requests are still offered up to the reset edge, and those taken there
+  // are discarded with the rest.
   always @(negedge clk) begin
-    if (core_in_reset) begin
+    if (core_in_reset && cycle >= reset_edge()) begin
       if (holding)
         tag_busy[tag_of(shown)] = 1'b0;
       holding = 1'b0;

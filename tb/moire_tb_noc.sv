@@ -138,6 +138,8 @@ module moire_tb_noc
         pending_beats_of[noc_req_id[MISS_ID_W-1]]++;
       end
     miss_count++;
+    last_read_at = cycle;
+    last_read_id = noc_req_id;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -155,7 +157,8 @@ module moire_tb_noc
       end
     pending_beats--;
     pending_beats_of[shown.id[MISS_ID_W-1]]--;
-    showing = 1'b0;
+    showing      = 1'b0;
+    last_beat_at = cycle;
 
     if (trace)
       $display("cycle %0d fill id %h line %h sector %0d", cycle, shown.id, shown.line, shown.sector);
@@ -167,17 +170,20 @@ module moire_tb_noc
       reads[id].valid = 1'b0;
   endtask
 
-  // A request once offered must stay, unchanged, until it is taken.
+  // A request once offered must stay, unchanged, until it is taken or the
+  // reset edge has passed.
   always @(posedge clk) begin
     offer_t now;
 
     now = '{noc_req_kind, noc_req_line, noc_req_sector_mask, noc_req_id, noc_req_data, noc_req_byte_mask};
-    if (waiting && core_live() && !core_in_reset && (!noc_req_valid || now != offered))
+    if (waiting && core_live() && (!noc_req_valid || now != offered))
       error($sformatf("NoC request of line %h withdrawn or changed before it was taken", offered.line));
     waiting = noc_req_valid && !noc_req_ready && core_live();
     offered = now;
 
     if (noc_req_valid && noc_req_ready && core_live()) begin
+      if (core_in_reset && trace)
+        $display("cycle %0d NoC request taken %0d edges after rst_n fell", cycle, cycle - core_fall);
       if (noc_req_kind == NOC_WRITE)
         take_write();
       else
@@ -204,12 +210,19 @@ module moire_tb_noc
 
     choices.delete();
     if (noc_ready_hold)
-      noc_req_ready = 1'b0;
+      noc_req_ready = cycle + 1 == noc_ready_edge;
     else if (noc_stall_period > 0)
       noc_req_ready = (cycle + 1) % noc_stall_period != 0;
     else
       noc_req_ready = $urandom_range(99) < noc_ready_percent;
 
+    if (!showing && cycle + 1 == fill_show_edge) begin
+      foreach (beats[i])
+        if (!showing && beats[i].id == fill_show_id) begin
+          shown   = beats[i];
+          showing = 1'b1;
+        end
+    end
     if (!showing && $urandom_range(99) >= fill_gap_percent) begin
       foreach (beats[i])
         if (!held(beats[i]))

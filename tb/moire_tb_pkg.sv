@@ -18,6 +18,9 @@ package moire_tb_pkg;
   localparam int  SWEEP_START     = 6;      // cycles after rst_n rises until the sweep has begun
   localparam int  SWEEP_READY_GAP = 8;      // longest run of a low fill or translation ready in the sweep
   localparam int  SWEEP_LIMIT     = 300;    // cycles after rst_n rises until lsu_req_ready
+  localparam int  RESET_EDGE      = 3;      // the core reset acts at the third edge after rst_n falls
+  localparam int  POWER_ON_CYCLES = 80;     // both resets low together
+  localparam int  OVERLAP_LIMIT   = 24;     // longest overlap of the two resets outside power-on
   localparam int  RING_RELEASE    = 2;      // the ring listens from the third edge after ring_rst_n rises
   localparam real RING_PERIOD_NS  = 10.0;
   localparam int  TAGS            = 1 << (WARP_W + REG_W);
@@ -53,11 +56,16 @@ package moire_tb_pkg;
   endfunction
 
   // Handshakes count on the core ports except while the core reset has acted.
-  // The edge right after rst_n falls still sees the registers as they were.
+  // rst_n reaches the core domain through a synchronizer, so the ports work
+  // normally up to and including the reset edge.
+  function automatic int unsigned reset_edge();
+    return core_fall + RESET_EDGE;
+  endfunction
+
   function automatic logic core_live();
     if (power_on)
       return 1'b0;
-    return !core_in_reset || cycle <= core_fall + 1;
+    return !core_in_reset || cycle <= reset_edge();
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -181,8 +189,8 @@ package moire_tb_pkg;
       answer_log.push_back('{tag, accepted, answered});
   endfunction
 
-  // A core reset empties the queue at the edge after rst_n falls, as a replay
-  // answered five edges later would.
+  // A core reset empties the queue at its reset edge, as a replay answered
+  // five edges later would.
   function automatic void loads_discarded(int unsigned reset_edge);
     foreach (outstanding[tag])
       if (!outstanding[tag].request.store)
@@ -243,6 +251,24 @@ package moire_tb_pkg;
   int          pending_translations_of [2] = '{0, 0};
   int unsigned translations_answered   = 0;
   int unsigned translation_requests    [vpn_t];
+
+  // Directed handshakes at one edge: a ready raised for that edge alone, or
+  // a held beat or response shown for it
+  int unsigned noc_ready_edge          = 0;
+  logic        tlb_ready_hold          = 1'b0;
+  int unsigned tlb_ready_edge          = 0;
+  int unsigned fill_show_edge          = 0;
+  logic [MISS_ID_W-1:0] fill_show_id   = '0;
+  int unsigned tlb_show_edge           = 0;
+  logic [XLAT_ID_W-1:0] tlb_show_id    = '0;
+
+  // Last transfer of each kind
+  int unsigned last_read_at            = 0;
+  logic [MISS_ID_W-1:0] last_read_id   = '0;
+  int unsigned last_beat_at            = 0;
+  int unsigned last_request_at         = 0;
+  logic [XLAT_ID_W-1:0] last_request_id = '0;
+  int unsigned last_answer_at          = 0;
 
   // ---------------------------------------------------------------------------
   // Hit classification

@@ -19,7 +19,7 @@ fail() {
 # The bench's sources and runs from design.json, with the probes added last
 files=$(python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
   || fail "design.json not read"
-runs=$(python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+runs=$(python3 -c "import json; print(' '.join(a.replace(' ', '#') for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 verilator --binary --timing --timescale 1ns/1ps -j 3 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
@@ -33,7 +33,8 @@ verilator --binary --timing --timescale 1ns/1ps -j 3 \
 status=0
 for run in $runs; do
   name=${run//+/}
-  "$work/obj/bench" +verilator+seed+1 ${run//,/ } +period_ns=1.111 > "$work/$name.log" 2>&1
+  name=${name//#/,}
+  "$work/obj/bench" +verilator+seed+1 ${run//#/ } +period_ns=1.111 > "$work/$name.log" 2>&1
   verdict=$(grep "^BENCH" "$work/$name.log" | tail -1)
   echo "$name: ${verdict:-no verdict}"
   [[ $verdict == "BENCH PASS" ]] || status=1

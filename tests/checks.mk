@@ -78,7 +78,7 @@ B0_XCHECK_NETLISTS := $(BUILD)/moire_bank/8_final.v $(BUILD)/moire_lookup_b0/8_f
 
 .PHONY: xcheck-moire_lookup_b0 check-faults-b0
 
-xcheck-moire_lookup_b0:
+xcheck-moire_lookup_b0: b0-rtl
 	tests/xcheck/run.sh $(BUILD)/b0/rtl moire_lookup_b0 $(B0_XCHECK_NETLISTS)
 
 flat-timing:
@@ -99,7 +99,7 @@ hook-check:
 	  $(OWN_OPENROAD) tests/hook_check/hook_check.tcl
 
 # Every own check of the implementation, each run to its end, with a summary.
-OWN_CHECKS := flat-timing utilization-report hook-check \
+OWN_CHECKS := xcheck xcheck-moire_lookup_b0 flat-timing utilization-report hook-check \
               $(foreach level,$(CHECK_LEVELS),clock-tree-$(level) scan-shift-$(level) vt-share-$(level) spare-report-$(level))
 
 own-checks:

@@ -50,12 +50,15 @@ check_placement -verbose
 
 # The router's late iterations retry the last few markers in tiles of their
 # own. On the lookup, iterations 6 to 9 took about 3 minutes each and left the
-# same 49 markers in two pin clusters at the south end, so it stops after 10.
-# Markers left stand in the report and fail the routing check.
+# same 49 markers in two pin clusters at the south end, so it stops after 10
+# unless the level sets its own count. Markers left stand in the report and
+# fail the routing check.
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 10}]
+
 detailed_route \
   -output_drc           $reports/7_route_drc.rpt \
   -drc_report_iter_step 5 \
-  -droute_end_iter      10 \
+  -droute_end_iter      $route_iterations \
   -verbose              1
 
 set drc_file [open $reports/7_route_drc.rpt]

@@ -15,15 +15,14 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Strips
 # -----------------------------------------------------------------------------
 
-# The NoC request stage, the fill buffer, the counters, the ring stages and the
-# reset synchronizer of the north ports sit in the north strip, near the NoC
-# pins and the lookup's ring pins. Every other cell of the top goes to the
-# south strip: the LSU stage, the response, the other reset synchronizers and
+# The NoC request stage, the fill buffer, the counters and the ring stages sit
+# in the north strip, near the NoC pins and the lookup's ring pins. Every other cell of the top goes to the
+# south strip: the LSU stage, the response, the core reset synchronizer and
 # the glue. Without these regions the placer pulls the stages into the channel
 # between the bank rows, where the south banks' wt_ pins and the north banks'
 # lane_ pins lie.
 set north_modules {u_noc_request/* u_fill/* u_registers/* u_ring_head/* u_ring_out/*
-                   u_ring_reset_sync/* u_north_port_reset_sync/*}
+                   u_ring_reset_sync/*}
 set partition_halo 2.0
 set core      [$block getCoreArea]
 set south_top [$core yMax]

@@ -10,7 +10,7 @@ module xcheck_tb;
 
   localparam real CORE_PERIOD   = 1.111;
   localparam real RING_PERIOD   = 10.0;
-  localparam int  RESET_CYCLES  = 5;
+  localparam int  RESET_CYCLES  = 10;
   localparam int  READY_TIMEOUT = 600;
   localparam int  SETTLE_CYCLES = 120;
   localparam int  TLB_DELAY     = 6;
