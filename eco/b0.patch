@@ -21,7 +21,16 @@ diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
      .out (replay_wins)
    );
  
-@@ -1238,7 +1244,9 @@
+@@ -1177,7 +1183,7 @@
+   assign hook_replay_waiting = replay_waiting;
+ 
+   moire_lookup_buffer u_replay_held (
+-    .in  (hook_replay_left),
++    .in  (hook_replay_waiting),
+     .out (replay_held)
+   );
+ 
+@@ -1253,7 +1259,9 @@
      .access_read_data      (access_read_data)
    );
  

@@ -151,6 +151,12 @@ OPENROAD_LAYOUT := openroad -exit -no_splash -threads $(LAYOUT_THREADS)
 # the ECO stage.
 SETUP_FLOOR_moire_bank := -200.0
 
+# Two lookup runs of one RTL on one machine read -10.0 and -86.1 ps at global
+# route on l2tlb_req_ready into the L2 TLB request register, so the lookup's
+# floor is -150 ps and its ECO stage takes the rest (lookup routing record,
+# run 16).
+SETUP_FLOOR_moire_lookup := -150.0
+
 # The bank's repaired placement is routed globally again in full, not
 # incrementally (bank routing record, run 10).
 REPAIR_ROUTE_moire_bank := full

@@ -296,7 +296,7 @@ module moire_lookup
     .search_entry    (xlat_search_entry),
     .full            (xlat_full),
     .pending         (xlat_pending),
-    .pending_next    (xlat_after),
+    .pending_left    (xlat_after),
     .pending_entry   (xlat_pending_entry),
     .pending_fault   (xlat_pending_fault),
     .issue           (issue_xlat),
@@ -1156,25 +1156,40 @@ module moire_lookup
   // this edge, one of them issues at the next edge in the arbiter's order,
   // so the claim covers what is left. A request accepted at this edge fills
   // the next slot, so the accept-edge register then closes the port for any
-  // item left. A replay that did not issue counts as ready two edges on,
-  // which B0's candidate choice needs.
-  logic replay_waiting;
-  logic replay_left;
-  logic claim_after_accept;
-  logic claim_after_idle;
-  logic ready_next;
+  // item left.
+  //
+  // A0 leaves the next candidate out for one cycle whether it issues or not,
+  // so a replay that does not issue at the next edge needs a slot two edges
+  // on only if another entry is woken. B0 keeps a candidate that did not
+  // issue, and moves the buffer below onto every woken entry.
+  logic            replay_waiting;
+  logic            replay_left;
+  logic            replay_held;
+  (* keep *) logic hook_replay_left;
+  (* keep *) logic hook_replay_waiting;
+  logic            claim_after_accept;
+  logic            claim_after_idle;
+  logic            ready_next;
 
-  assign replay_waiting     = replay_wins & woken_after;
-  assign replay_left        = replay_wins & (candidate_next ? woken_after_many : woken_after);
-  assign claim_after_accept = fill_after | xlat_after | replay_waiting;
+  assign replay_waiting      = replay_wins & woken_after;
+  assign replay_left         = replay_wins & (candidate_next ? woken_after_many : woken_after);
+  assign hook_replay_left    = replay_left;
+  assign hook_replay_waiting = replay_waiting;
+
+  moire_lookup_buffer u_replay_held (
+    .in  (hook_replay_left),
+    .out (replay_held)
+  );
+
+  assign claim_after_accept = fill_after | xlat_after | replay_held;
 
   always_comb begin
     if (issue_partial_store) begin
       claim_after_idle = claim_after_accept;
     end else if (fill_after) begin
-      claim_after_idle = fill_after_both | xlat_after | replay_waiting;
+      claim_after_idle = fill_after_both | xlat_after | replay_held;
     end else if (xlat_after) begin
-      claim_after_idle = replay_waiting;
+      claim_after_idle = replay_held;
     end else begin
       claim_after_idle = replay_left;
     end

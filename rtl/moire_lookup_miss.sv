@@ -189,16 +189,17 @@ module moire_lookup_miss
 
   assign fill_pending = |record_valid;
 
-  // records left after this edge, for the port's slot claims
-  logic [FILL_SLOTS-1:0] record_next;
+  // Records left after this edge, for the port's slot claims. A beat that
+  // arrives at this edge is claimed one cycle later, since the fill port's
+  // timing leaves no room for it here.
+  logic [FILL_SLOTS-1:0] record_left;
 
-  for (genvar s = 0; s < FILL_SLOTS; s++) begin : g_record_next
-    assign record_next[s] = (fill_valid & (fill_slot == 1'(s)))
-                          | (record_valid[s] & !(fill_issue & (pick_slot == 1'(s))));
+  for (genvar s = 0; s < FILL_SLOTS; s++) begin : g_record_left
+    assign record_left[s] = record_valid[s] & !(fill_issue & (pick_slot == 1'(s)));
   end
 
-  assign fill_after      = |record_next;
-  assign fill_after_both = &record_next;
+  assign fill_after      = |record_left;
+  assign fill_after_both = &record_left;
   assign pick_slot    = !record_valid[0];
   assign pick_id      = record_id[pick_slot];
   assign pick_index   = pick_id[ENTRY_W-1:0];

@@ -18,7 +18,7 @@ module moire_lookup_xlat
 
   // response waiting for its slot
   output logic                         pending,
-  output logic                         pending_next,
+  output logic                         pending_left,
   output logic [XLAT_ID_W-2:0]         pending_entry,
   output logic                         pending_fault,
   input  logic                         issue,
@@ -174,7 +174,7 @@ module moire_lookup_xlat
                         & entry_sent[arriving_entry];
 
   assign pending       = response_valid;
-  assign pending_next  = response_valid_next;
+  assign pending_left  = response_valid & !issue;
   assign pending_entry = response_entry;
   assign pending_fault = response_fault;
 

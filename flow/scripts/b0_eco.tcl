@@ -98,6 +98,8 @@ foreach bit {0 1 2 3 4 5} {
 }
 set replay_wins    [hook_net hook_replay_wins]
 set candidate_held [hook_net u_replay.hook_candidate_held]
+set replay_left    [hook_net hook_replay_left]
+set replay_waiting [hook_net hook_replay_waiting]
 set replay_issue   [hook_net u_replay.hook_replay_issue]
 set status_tie     [hook_net u_status.hook_status_tie]
 set status_clear   [hook_net u_status.hook_status_write_buffered]
@@ -116,6 +118,15 @@ foreach iterm [loads_of $candidate_held] {
 }
 if {[llength $candidate_buffer] != 1} {
   error "u_replay.hook_candidate_held drives no buffer u_replay.u_candidate_held"
+}
+set held_buffer {}
+foreach iterm [loads_of $replay_left] {
+  if {[string match u_replay_held.* [[$iterm getInst] getName]]} {
+    lappend held_buffer $iterm
+  }
+}
+if {[llength $held_buffer] != 1} {
+  error "hook_replay_left drives no buffer u_replay_held"
 }
 set tie_loads [loads_of $status_tie]
 if {![llength $tie_loads]} {
@@ -255,6 +266,9 @@ set candidate_issued [new_net candidate_issued]
 
 spare_gate arbiter AND2x2 $candidate_point [list A $candidate_held B $replay_issue Y $candidate_issued]
 reconnect [lindex $candidate_buffer 0] $candidate_issued
+
+# Claim of a woken replay that waits, on every woken entry
+reconnect [lindex $held_buffer 0] $replay_waiting
 
 # Full compare, occupancy == 24
 set bits_5_2      [new_net queue_full_bits_5_2]

@@ -285,6 +285,34 @@ if {$net eq "NULL"} {
 lappend table [list $hook u_replay.hook_replay_issue $note]
 
 # -----------------------------------------------------------------------------
+# Waiting replay claim
+# -----------------------------------------------------------------------------
+
+set hook "replay claim"
+set left    [net_named hook_replay_left]
+set waiting [net_named hook_replay_waiting]
+set note ""
+if {$left eq "NULL" || $waiting eq "NULL"} {
+  miss $hook "net hook_replay_left or hook_replay_waiting is missing"
+} elseif {[driver_of $left] eq "" || [driver_of $waiting] eq ""} {
+  miss $hook "net hook_replay_left or hook_replay_waiting has no driver"
+} else {
+  set buffers {}
+  foreach iterm [loads_of $left] {
+    set inst [$iterm getInst]
+    if {[string match u_replay_held.* [$inst getName]] && [string match BUF* [master_of $inst]]} {
+      lappend buffers $inst
+    }
+  }
+  if {[llength $buffers] != 1} {
+    miss $hook "hook_replay_left does not drive the buffer u_replay_held"
+  } else {
+    set note "[[lindex $buffers 0] getName] ([master_of [lindex $buffers 0]]), hook_replay_waiting driven"
+  }
+}
+lappend table [list $hook hook_replay_left $note]
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 
