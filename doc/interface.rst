@@ -318,10 +318,7 @@ so that no request is accepted there. It is closed in the following cases:
   the write-through buffer.
 
 In B0 a woken replay closes the port only with the replay-queue occupancy at
-three quarters of REPLAY_DEPTH or more (section 8.3). In A0 an isolated woken
-replay closes it at two edges when a request accepted at the edge of its wake
-takes its first slot, because the A0 candidate choice leaves the last
-candidate out for one cycle whether it issued or not.
+three quarters of REPLAY_DEPTH or more (section 8.3).
 
 A load accepted at an edge that leaves too few free replay-queue entries
 closes the port at the next edge. With 23 of the 24 replay-queue entries
