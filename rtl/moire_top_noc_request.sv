@@ -80,12 +80,24 @@ module moire_top_noc_request
   assign miss_ready     = ~skid_valid;
   assign wt_ready       = upstream_fire & (miss_kind == NOC_WRITE);
 
+`ifndef SYNTHESIS
+  // The registers start unknown and the core reset acts two edges after
+  // rst_n falls, so the rule is checked only once the reset has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && upstream_fire && (miss_kind == NOC_WRITE)) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && upstream_fire && (miss_kind == NOC_WRITE)) begin
       assert (&wt_valid)
         else $error("moire_top_noc_request: WRITE header taken without its data in every bank");
     end
   end
+`endif
 
   assign upstream_header = {miss_line, miss_sector_mask, miss_id};
 
