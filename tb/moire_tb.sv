@@ -2617,6 +2617,20 @@ module moire_tb;
     end
   endtask
 
+  // Waits until no more than the given number of requests are unanswered
+  task automatic wait_answered_but(int left, int limit = 2000);
+    int unsigned start;
+
+    start = cycle;
+    while (lsu_queue.size() > 0 || outstanding.size() > left) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        error($sformatf("%0d requests queued and %0d unanswered after %0d cycles", lsu_queue.size(), outstanding.size(), limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic translate(vpn_t page);
     load(address(page, 511), 4'b0001, 50);
     wait_answered();
@@ -3024,6 +3038,7 @@ module moire_tb;
   localparam int ITEM_ANSWER = 1;
   localparam int ITEM_WAKE   = 2;
   localparam int ITEM_WINDOW = 60;    // cycles watched after the item is let through
+  localparam int KEPT_LOADS  = 17;    // loads held parked while a pair of entries is woken
 
   // Load hits are offered in every cycle while one item is let through: a
   // beat or a translation response shown for one edge, or the fill of a
@@ -3100,6 +3115,8 @@ module moire_tb;
     int unsigned     taken;
     int              beat_id;
     int              answer_id;
+    logic [VA_W-1:0] filler;
+    logic [VA_W-1:0] keeper;
 
     hot_page   = map(330, 60);
     store_page = map(331, 61);
@@ -3269,6 +3286,76 @@ module moire_tb;
         error($sformatf("eighth store not accepted in 60 cycles with %0d WRITEs waiting for noc_req_ready", writes.size()));
       noc_ready_hold = 1'b0;
       settle();
+    end
+
+    // Two woken replays in each aligned pair of replay-queue entries. Loads
+    // of a filler line take the entries below the pair and replay first,
+    // and loads of a held line keep the occupancy at the B0 threshold or above.
+    if (part_on(7)) begin
+      for (int pair = 0; pair < REPLAY_DEPTH / 2; pair++) begin
+        filler = address(hot_page, 340 + pair);
+        line   = address(hot_page, 360 + pair);
+        keeper = address(hot_page, 380 + pair);
+        hold_line(filler, 1'b1);
+        hold_line(line, 1'b1);
+        hold_line(keeper, 1'b1);
+        for (int n = 0; n < 2 * pair; n++)
+          load(filler, 4'b0001, 60);
+        drain();
+        cycles(40);
+        for (int n = 0; n < 2; n++)
+          load(line, 4'b0001, 60);
+        drain();
+        cycles(40);
+        hold_line(filler, 1'b0);
+        start = cycle;
+        while (outstanding.size() > 2 && cycle - start < 2000)
+          @(posedge clk);
+        for (int n = 0; n < KEPT_LOADS; n++)
+          load(keeper, 4'b0001, 60);
+        drain();
+        cycles(40);
+        closed_edges($sformatf("fill beat waking replay-queue entries %0d and %0d", 2 * pair, 2 * pair + 1),
+                     ITEM_WAKE, 0, line, replay_first(KEPT_LOADS + 2) ? 3 : 1, replay_first(KEPT_LOADS + 2) ? 3 : 1);
+        hold_line(keeper, 1'b0);
+        settle();
+      end
+    end
+
+    // A store held for the translation of its page, which comes back with a
+    // fault in the slot after the store. Its own fault response does not
+    // wait for a held fill of another line of its set.
+    if (part_on(8)) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        untranslated = page_vpn(336 + offset, 2);
+        line         = address(hot_page, 200 + offset);
+        hold_line(line, 1'b1);
+        load(line, 4'b0001, 60);
+        wait_answered_but(1);
+        tlb_hold = 1'b1;
+        load(address(untranslated, 200 + offset), 4'b0001, 60);
+        wait_translations(generation, 1);
+        answer_id = last_request_id;
+        cycles(40);
+        taken = stores_accepted;
+        @(posedge clk);
+        #0.2;
+        tlb_show_id   = XLAT_ID_W'(answer_id);
+        tlb_show_edge = cycle + 1 + offset;
+        store(address(untranslated, 200 + offset), 4'b0001, 0);
+        start = cycle;
+        while (last_answer_at <= start && cycle - start < 40)
+          @(posedge clk);
+        tlb_show_edge = 0;
+        while (outstanding.size() > 1 && cycle - start < 300)
+          @(posedge clk);
+        if (stores_accepted != taken + 1 || outstanding.size() > 1)
+          error($sformatf("store held for a faulting translation shown %0d cycles after it: %0d requests unanswered after %0d cycles while a fill of its set is held",
+                          offset, outstanding.size(), cycle - start));
+        tlb_hold = 1'b0;
+        hold_line(line, 1'b0);
+        settle();
+      end
     end
   endtask
 
