@@ -291,3 +291,23 @@ ps, 69 endpoints). Hold passes at every corner now that A0 meets it
 any more; removed). One slew pin is new: ``spare29_or2x2/A`` at 340.8 ps
 at SS, an input of a spare gate of the flag change. ``record`` reads setup
 and hold both better than the release record.
+
+11. Run 5 on Lookup Run 16
+==========================
+
+The ECO of run 5 is run 4's with one more step: the buffer ``u_replay_held``
+takes every woken entry (``hook_replay_waiting``) instead of the A0 claim
+(``hook_replay_left``), since B0 keeps a candidate that did not issue
+(Moire-L1D Interface, section 4.1). That step moves one pin and adds no
+cell. The ECO ran on lookup run 16 (``make gds-lookup-b0
+views-lookup-b0``), and its detailed route has no marker. Flow figures::
+
+    a0    SS setup wns    -28.1   (FF hold +5.2)
+    final SS setup wns    -25.0   (FF hold +2.3)
+
+The B0 change cells are 6 (arbiter) and 10 (flag), as in run 4, and 36
+nets were touched. Setup at sign-off misses by 25.0 ps on 14 endpoints,
+from ``issue_new`` through the replay issue into the payload macros' read
+address (run 4: -185.3 ps on 42). The sign-off of run 5 was repeated after
+the B0 netlist was synthesized and the B0 RTL copy refreshed; its verdict
+is in the pending list and the README.

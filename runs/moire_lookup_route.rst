@@ -497,3 +497,53 @@ passes (23 of 23). ``record`` compares hold with the release record
 Whether the detailed router kept the layers that the global route gave the
 critical nets was not measured net by net. The reset net's chain of six
 repair buffers was not rebuilt as a tree.
+
+17. Run 16: Reset Crossing and Slot Claims
+==========================================
+
+Run 16 is the lookup of the RTL with the synchronized core reset, the
+power-on detect of the generation counts and the slot claims of
+``lsu_req_ready`` (Moire-L1D Interface, sections 3 and 4.1), built by
+``make THREADS=6`` from an empty build folder on a replaced machine. Two
+earlier attempts on the way were dropped: the first had the power-on detect
+fault that the bench found (its final stage read -37.1 ps, on
+``l2tlb_req_ready``), and the second put the arriving L2 TLB response's id
+into the ready register and read -86.1 ps at global route, past the floor
+of -75 ps, so detailed routing did not start. The claims now read only
+registered state, and the lookup's floor is -150 ps.
+
+=========================  ====================  ====================
+Stage                      Setup (SS)            Hold (FF)
+=========================  ====================  ====================
+Tree                       -12.8 ps              -3.9 ps
+Global route, repaired     +3.0 ps               +5.7 ps
+Routed                     -31.5 ps              +4.0 ps
+ECO, estimate              -26.7 ps              +5.1 ps
+Final                      -21.2 ps              +2.3 ps
+=========================  ====================  ====================
+
+The detailed route and the ECO's route have no marker. Sign-off
+(``signoff run signoff/moire_lookup.toml``, own output folder)::
+
+    SIGNOFF FAIL moire_lookup (not signed off): 27 passed; failed: slack, record
+
+Setup misses by 23.0 ps on 8 endpoints, ``l2tlb_req_ready`` into the load
+enable of the L2 TLB request register (run 15 met it by 0.3 ps on the
+previous machine). Hold, clocks, slew, IR drop, DRC, LVS, equivalence,
+gate-level runs, the bench and mutants pass. ``record`` reads hold and wire
+length better than the release record. The bench, coverage, mutants and
+gate-level runs were repeated on the bench of commit fc64de2 (own output
+folder) and pass.
+
+One bookkeeping step was made by hand: the route stage's stamp of the
+second attempt was removed by a run stopped at its start, and was written
+again from the stage's own hash command for a command text that sets no
+iteration count (the route script's default of 10), so that make did not
+repeat that route. That attempt's route log was overwritten by the stopped
+run.
+
+18. Not Checked (Run 16)
+========================
+
+The request-register path was not traced against run 15's; the same RTL
+class met timing on the previous machine.
