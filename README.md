@@ -35,32 +35,41 @@ its clock gates' scan-enable nets and repairs slew and hold again on its
 legalized placement. Second (commit 070645d): the partitions' minimum port
 budgets were read again from flat timing of top run 25, the shift mode keeps
 the functional minima, and every global route gives the tenth of the nets
-with the worst slack their layers by resistance and routes them first. On
-bank run 16, lookup run 15 and top run 26, built by `make` in the working
-build and signed off level by level (not a clean-checkout `make signoff`),
-`signoff` reads:
+with the worst slack their layers by resistance and routes them first.
 
-- lookup: setup +0.3 ps and hold +0.9 ps; every group passes but `record`,
-  which stays open because its hold figure is better than the release
-  record's.
-- bank: setup -1.6 ps at one clock-gate enable and -3.5 ps at one output;
-  hold in both modes and port skew pass; clock slew 127.0 ps at the spare
-  flops of a chained leaf, 131 slew pins (worst 515.6 ps) and a static drop
-  of 1.502% against 1.5% stay open.
-- top: setup -19.2 ps (`l2tlb_req_ready` into the lookup, whose budgets
-  leave no room for the top's wire), hold -19.5 ps at FF, 125 slew pins,
-  port skew passes; 616 nets jog on M8 with 44 M8 spacing markers (run 25:
-  240 and 18). Flat timing reads -17.9 ps of setup and -21.1 ps of hold,
-  within 2 ps of the views; `miss_ready` arrives 30 ps over its budget; the
-  top's spare report fails on reach (119.2 um).
-- B0 lookup (ECO run 4 on lookup run 15): setup -185.3 ps, hold passes, one
-  slew pin at a spare gate of the flag change.
+The RTL then changed at its ports (commits 1da77f2 to fc64de2, Moire-L1D
+Interface, sections 3 and 4.1). The core reset is synchronized for its
+assertion too, so every handshake output is a register that resets at the
+same edge as the logic behind it, and a transfer at that edge is counted on
+both sides. Only a power-on reset, both resets held together for at least
+80 cycles, clears the generation counts, so a short overlap of the two
+resets in traffic no longer loses them. `lsu_req_ready` closes for exactly
+the slots that fill beats, translation responses, woken replays and guarded
+stores take, and the last replay-queue and write-through entries can be
+used. The four-state check of both steppings runs in `make signoff`. B0
+carries the same repair, with one more pin moved by its ECO. Every level
+was then rebuilt by `make` on a replaced machine and signed off level by
+level in the working build (not a clean-checkout `make signoff`):
+
+- bank run 18: setup -27.8 ps at the fill-buffer clock-gate enables and
+  -33.0 ps at one output, hold -8.9 ps at FF, clock slew 139.2 ps at the
+  spare flops of a chained leaf and 59 slew pins (worst 373.3 ps) stay
+  open; static drop, DRC, LVS, the bench, mutants and gate-level runs pass.
+  The bank's inputs are run 16's, whose setup was -1.6 ps; the two machines
+  part at the first global route.
+- lookup run 16: setup -23.0 ps on `l2tlb_req_ready` into the L2 TLB request
+  register; every other group passes but `record`, whose figures are
+  better than the release record's.
+- B0 lookup (ECO run 5 on lookup run 16): setup -25.0 ps (ECO run 4:
+  -185.3 ps); frozen, equivalence, LVS, DRC and IR drop pass.
+- top run 27 on bank run 18 and lookup run 16: its layout and sign-off are
+  not recorded yet, so the top figures above are those of top run 26 on the
+  earlier RTL.
 
 B0, the metal-only stepping, is a script on the routed A0 lookup (16 placed
-spares, no cell added, moved or resized, front-end layers XOR clean). It is
-equivalent to the B0 RTL and passes its testbench, coverage and mutants, and
-misses setup by 217 ps on the path that one of its three changes lengthens
-(185 ps on lookup run 15).
+spares and one moved buffer input, no cell added, moved or resized,
+front-end layers XOR clean). It is equivalent to the B0 RTL and passes its
+testbench, coverage and mutants.
 
 ![Routed top level, top run 26 on bank run 16 and lookup run 15](runs/moire_l1d_final.png)
 
@@ -98,11 +107,14 @@ Closed:
 - Specification, interface and design review (`doc/`), with the findings of
   the two Murphi protocol models (`models/`, `make model`).
 - RTL of every level at full size. After the freeze at efe5767 three
-  reviewed changes followed (design review I5, I6 and I7). The self-checking
-  top-level testbench of twelve runs passes on the RTL, with a probe build
-  that adds checks inside the lookup (`tb/probes.sh`). Mutants and coverage
-  pass at every level. The four-state check builds the RTL again (`make
-  xcheck`).
+  reviewed changes followed (design review I5, I6 and I7), and then the
+  reset and port-slot repairs of commits 1da77f2 to fc64de2. The
+  self-checking top-level testbench of twelve runs (`reset_overlap` and
+  `port_slots` among them) passes on the RTL of A0 and B0, with a probe
+  build that adds checks inside the lookup (`tb/probes.sh`). Mutants and
+  coverage pass at every level. The four-state check of both steppings
+  (`make xcheck`, `make xcheck-moire_lookup_b0`) passes and runs among the
+  own checks of `make signoff`.
 - B0: the specification (interface, sections 7.2 and 8.3), the RTL patch in
   `eco/`, the testbench under `MOIRE_B0`, the spare-cell ECO on the routed A0
   lookup, its frozen, equivalence, XOR and spare-placement checks, and the
@@ -110,8 +122,9 @@ Closed:
 - Bank run 13 routes, passes DRC and LVS, and its port skew passes
   (`runs/moire_bank_route.rst`, section 16).
 
-Open (every item is in `signoff/pending` with its figure; the release run of
-commit 60e14f9 gave each figure):
+Open in the release run of commit 60e14f9, with its figures (`signoff/pending`
+holds every open item with the figure of the latest run of its level, listed
+above):
 - Lookup run 12 (`runs/moire_lookup_route.rst`, section 12): setup
   -21.1 ps on `l2tlb_req_ready` (its ECO estimated -0.3 ps), hold -33.9 ps
   at FF on `req_partial`, whose budget window leaves no room for delay.
@@ -139,12 +152,20 @@ commit 60e14f9 gave each figure):
   scan shift through every chain of every level, clock trees, SLVT share
   (bank 17.96%, lookup 9.73%, top 9.36%), utilization, the B0 hooks, the B0
   layer XOR (`runs/b0_xor.txt`) and the spare listing of every level.
-- The top's mutant check passes its bars, and three mutants survive it in
-  the release run and in top run 26 alike, which no test answers yet: the
-  ring's `ack_core` reset value stuck at 1 (`moire_lookup_ring.sv`, line
-  141), bank 2's fill-valid select stuck at 1 (`moire_top_fill.sv`, line 90)
-  and a replay entry's fault-target match stuck at 1
-  (`moire_lookup_replay.sv`, line 241).
+- The mutant check passes its bars at every level, and six mutants survive
+  it on the bench of commit fc64de2, which no test answers yet. At the top:
+  the ring node's `ack_core` clear stuck at 1 (`moire_lookup_ring.sv`, line
+  141), which shows only as the error bit of a STATUS read cut by a core
+  reset of one to three cycles, where the bench allows either answer; the
+  replay payload's write clock inverted, which writes a free entry half a
+  cycle early with the same register data; and `pending_left` stuck at 1 in
+  one branch of the slot claim (`moire_lookup.sv`, line 1192), which moved
+  no edge of `lsu_req_ready` in the three cases tried. In the bank: a
+  write-through buffer clock gate's clock inverted and `source_hold` stuck
+  at 0 (`moire_bank.sv`, line 242), both argued from the RTL to leave the
+  ports unchanged. In the B0 lookup: one bit of the woken-entry count
+  (`moire_lookup_replay.sv`, line 145), which would show with the LSU idle
+  while two loads wake.
 
 ## Building
 
@@ -161,7 +182,7 @@ OpenROAD-flow-scripts (`$FLOW_HOME`), and the project's own OpenROAD stages in
 | `make gds-bank`, `make gds-lookup`, `make views-bank`, `make views-lookup` | a partition's clock tree, routing, final database, GDS and routed views |
 | `make eco-bank`, `make eco-lookup` | timing, hold and slew repair on a partition's routed database; the lookup's final stage reads it |
 | `make cts-top`, `make route-top`, `make gds-top` | the top's clock tree and routing on the partitions' views after their trees (`TOP_VIEWS_DIR`), and its final stage and GDS on their routed views |
-| `make own-checks` | the project's own checks of the implementation (flat timing, clock trees, utilization, B0 hooks, scan shift, SLVT share, spare cells) |
+| `make own-checks` | the project's own checks of the implementation (four-state runs of A0 and B0, flat timing, clock trees, utilization, B0 hooks, scan shift, SLVT share, spare cells) |
 | `make b0-rtl`, `make gds-lookup-b0`, `make views-lookup-b0`, `make gds-top-b0` | the B0 RTL copy, the B0 ECO on the routed A0 lookup with its final database, GDS and views, and the B0 top |
 | `make b0-xor`, `make spare-placement` | the B0 layer XOR against A0, and every spare of every level with the ones B0 uses |
 | `make signoff` | every level of A0 and B0 to GDS, `signoff` whole on each, the own checks, the XOR and the spare listing (`SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv) |
