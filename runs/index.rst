@@ -145,6 +145,9 @@ moire_l1d        26a  groute       -44.6      -1,136     +13.8     0            
 moire_l1d        26   cts          -31.6      -482       -14.6     n/a              n/a    591.84 x 295.92
 moire_l1d        26   groute       -34.8      -878       +15.0     0                n/a    591.84 x 295.92
 moire_l1d        26   final        -18.6      -117       -19.5     0                0      591.84 x 295.92
+moire_l1d        27   cts          -28.5      -471       +9.0      n/a              n/a    591.84 x 295.92
+moire_l1d        27   groute       -13.4      -21        +14.7     0                n/a    591.84 x 295.92
+moire_l1d        27   final        -53.5      -714       -21.9     0                0      591.84 x 295.92
 moire_lookup_b0  3    final        -217.3     -6,724     -33.3     n/a              0      51.138 x 226.53
 moire_lookup_b0  4    final        -185.3     -5,352     +0.5      n/a              0      51.138 x 226.53
 moire_lookup_b0  5    final        -25.0      -143       +2.3      n/a              0      51.138 x 226.53

@@ -784,3 +784,70 @@ Where the 616 M8 nets lie (strips or over the partitions) and whether
 their guides carry M8 were not counted. The 125 slew pins, worst at the
 response stage's west lane OR gates, were not traced to their nets. The
 ECO's pins without access point were not looked at in the layout.
+
+20. Run 27: Reset Crossing and Slot Claims, on Bank Run 18 and Lookup Run 16
+============================================================================
+
+Run 27 is the top of the RTL with the synchronized core reset and without
+the asynchronous gates at the handshake outputs, on bank run 18 and lookup
+run 16, built by ``make THREADS=6`` on a replaced machine. Its flow and
+constraints are run 26's, with the north port reset synchronizer gone from
+the north strip's module list.
+
+=========================  ====================  ====================
+Stage                      Setup (SS)            Hold (FF)
+=========================  ====================  ====================
+Tree                       -28.5 ps              +9.0 ps
+Global route, repaired     -13.4 ps              +14.7 ps
+Routing stage's estimate   -18.5 ps              +12.6 ps
+Final                      -53.5 ps              -21.9 ps
+=========================  ====================  ====================
+
+Global route has no overflow and the detailed route no marker. Sign-off
+(``signoff run signoff/moire_l1d.toml``, own output folder):
+
+=====================  ====================  ====================
+Figure                 Run 26                Run 27
+=====================  ====================  ====================
+Setup (SS)             -19.2 ps, 20 ends     -53.5 ps, 98 ends
+Hold (FF), func/shift  -19.5 ps, 138 ends    -21.9 ps, 180 ends
+Slew pins (SS)         125, worst 649.0 ps   124, worst 537.1 ps
+Port skew              passes                65.8 ps against 55.6 ps
+Nets on M8             616                   554
+=====================  ====================  ====================
+
+The setup path is run 26's, ``l2tlb_req_ready`` through the top into the
+lookup's pin, whose budgets leave no room for the top's wire. Hold misses
+at FF on bank 2's ``wt_data`` into the NoC request stage's skid register.
+Port skew misses at 47 of 3,732 port registers, the LSU stage's data
+registers of sector 2 (``g_sector[2].data_q``) 66 ps early against the
+mean. IR drop, LVS, equivalence, crossings, constraints, the bench and
+coverage pass.
+
+``gatesim`` fails on every run from the third random start: the bank's
+write-through buffer assertion (``moire_bank_wt_fifo.sv``, line 80) fires
+in the two edges before the synchronized core reset reaches the bank, as
+the NoC request stage's did before it was made to wait for the reset. The
+same gating in the bank's RTL is the repair; it was not made, since it
+changes the bank's synthesis input and the session had no time for another
+bank run.
+
+One build step went wrong: after the NoC request stage's assertion change
+(simulation only, inside ``ifndef SYNTHESIS``), a later ``make gds-top-b0``
+synthesized the top again and its netlist came out different, so make
+started the top again from its floorplan. That run was stopped at its tree
+stage. The routed and final databases, GDS and extraction of run 27 were
+not touched, and sign-off read them; ``files.synth`` (``build/top/1_synth.v``)
+is the new synthesis, which the equivalence check passes against. The B0
+top's final stage ran on run 27's final database with make told not to
+remake it (``make -o build/top/8_final.odb -o build/top/8_final.def
+gds-top-b0``). A rebuild by make from the committed files gives a top of
+the same logic but not run 27's layout.
+
+Own checks on run 27 (``FINAL=1``): flat timing fails (func setup -52.8 ps
+at SS, func and shift hold -19.2 ps at FF, ``miss_ready`` at 229.2 ps
+against its 180 ps budget, and ``check_setup`` lists the core reset
+synchronizer's first stage as an unconstrained endpoint, since ``rst_n`` is
+timed by its maximum delay alone, which sign-off's ``constrained`` group
+accepts); the spare report fails on reach (118.2 um); SLVT share 11.06%
+passes.

@@ -62,16 +62,25 @@ level in the working build (not a clean-checkout `make signoff`):
   better than the release record's.
 - B0 lookup (ECO run 5 on lookup run 16): setup -25.0 ps (ECO run 4:
   -185.3 ps); frozen, equivalence, LVS, DRC and IR drop pass.
-- top run 27 on bank run 18 and lookup run 16: its layout and sign-off are
-  not recorded yet, so the top figures above are those of top run 26 on the
-  earlier RTL.
+- top run 27 on bank run 18 and lookup run 16: setup -53.5 ps
+  (`l2tlb_req_ready` into the lookup, whose budgets leave no room for the
+  top's wire), hold -21.9 ps at FF, 124 slew pins, port skew 65.8 ps
+  against 55.6 ps, 554 nets jog on M8 (run 26: 616), and its DRC run had not ended when this was written; IR drop,
+  LVS, equivalence, the bench and coverage pass. Gate-level runs fail from
+  a random start on the bank's write-through buffer assertion, which fires
+  before the synchronized core reset reaches the bank; its repair is in the
+  bank's RTL and needs another bank run. Flat timing reads -52.8 ps of
+  setup and -19.2 ps of hold; the spare report fails on reach (118.2 um).
+  The B0 top on run 27 reads A0's figures. A `make` rebuild from the
+  committed files gives a top of the same logic but another layout
+  (`runs/moire_l1d_route.rst`, section 20).
 
 B0, the metal-only stepping, is a script on the routed A0 lookup (16 placed
 spares and one moved buffer input, no cell added, moved or resized,
 front-end layers XOR clean). It is equivalent to the B0 RTL and passes its
 testbench, coverage and mutants.
 
-![Routed top level, top run 26 on bank run 16 and lookup run 15](runs/moire_l1d_final.png)
+![Routed top level, top run 27 on bank run 18 and lookup run 16](runs/moire_l1d_final.png)
 
 ## Targets and results
 
