@@ -821,7 +821,8 @@ lookup's pin, whose budgets leave no room for the top's wire. Hold misses
 at FF on bank 2's ``wt_data`` into the NoC request stage's skid register.
 Port skew misses at 47 of 3,732 port registers, the LSU stage's data
 registers of sector 2 (``g_sector[2].data_q``) 66 ps early against the
-mean. IR drop, LVS, equivalence, crossings, constraints, the bench and
+mean. DRC finds 51 M8.S.5 and 5 M8.S.4 spacing markers in the deck's
+windows, at the router's M8 jogs and none elsewhere (run 26: 41 and 3). IR drop, LVS, equivalence, crossings, constraints, the bench and
 coverage pass.
 
 ``gatesim`` fails on every run from the third random start: the bank's
@@ -851,3 +852,18 @@ synchronizer's first stage as an unconstrained endpoint, since ``rst_n`` is
 timed by its maximum delay alone, which sign-off's ``constrained`` group
 accepts); the spare report fails on reach (118.2 um); SLVT share 11.06%
 passes.
+
+The sign-off verdict::
+
+    SIGNOFF FAIL moire_l1d (not signed off): 22 passed; failed: gatesim, clocks; open: routing, drc, slack, electrical, levels, record
+
+The B0 top on run 27 reads A0's timing, slew, port skew and M8 figures;
+its power and IR drop pass (run again with the B0 lookup's report in the
+default folder, since the first run of the B0 top could not find it).
+
+21. Not Checked (Run 27)
+========================
+
+The B0 top's DRC run was not read. Why the LSU stage's sector 2 data
+registers sit 66 ps early was not traced.
+

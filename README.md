@@ -65,7 +65,8 @@ level in the working build (not a clean-checkout `make signoff`):
 - top run 27 on bank run 18 and lookup run 16: setup -53.5 ps
   (`l2tlb_req_ready` into the lookup, whose budgets leave no room for the
   top's wire), hold -21.9 ps at FF, 124 slew pins, port skew 65.8 ps
-  against 55.6 ps, 554 nets jog on M8 (run 26: 616), and its DRC run had not ended when this was written; IR drop,
+  against 55.6 ps, 554 nets jog on M8 (run 26: 616) with 51 M8.S.5 and 5 M8.S.4 spacing
+  markers at them (run 26: 41 and 3), none elsewhere; IR drop,
   LVS, equivalence, the bench and coverage pass. Gate-level runs fail from
   a random start on the bank's write-through buffer assertion, which fires
   before the synchronized core reset reaches the bank; its repair is in the
