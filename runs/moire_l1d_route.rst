@@ -857,13 +857,17 @@ The sign-off verdict::
 
     SIGNOFF FAIL moire_l1d (not signed off): 22 passed; failed: gatesim, clocks; open: routing, drc, slack, electrical, levels, record
 
-The B0 top on run 27 reads A0's timing, slew, port skew and M8 figures;
-its power and IR drop pass (run again with the B0 lookup's report in the
-default folder, since the first run of the B0 top could not find it).
+The B0 top on run 27 reads A0's timing, slew, port skew, M8 and DRC
+figures (51 M8.S.5 and 5 M8.S.4 markers)::
+
+    SIGNOFF FAIL moire_l1d_b0 (not signed off): 21 passed; failed: gatesim, power, ir, clocks; open: routing, drc, slack, electrical, levels, record
+
+``power`` and ``ir`` failed there because the B0 lookup's sign-off report
+was not in the default folder that the configuration names; with it copied
+there, ``--only power,ir`` passes both.
 
 21. Not Checked (Run 27)
 ========================
 
-The B0 top's DRC run was not read. Why the LSU stage's sector 2 data
-registers sit 66 ps early was not traced.
+Why the LSU stage's sector 2 data registers sit 66 ps early was not traced.
 
