@@ -382,14 +382,26 @@ module moire_bank
   // Interface checks
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The registers start unknown and the core reset acts two edges after
+  // rst_n falls, so the rules are checked only once the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The write slot of a partial store owns the macro address and the write
   // source register, so any command there but a drop would be lost or
   // would write the wrong bytes.
   always_ff @(posedge clk) begin
-    if (rst_n && source_hold) begin
+    if (rst_n && reset_seen && source_hold) begin
       assert ((lk_op == LK_NONE) || (lk_op == LK_STORE_DROP))
         else $error("moire_bank: command in the write slot of a partial store");
     end
   end
+`endif
 
 endmodule

@@ -74,11 +74,23 @@ module moire_bank_wt_fifo
   // Interface checks
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The pointers start unknown and the core reset acts two edges after
+  // rst_n falls, so the rule is checked only once the reset has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && push && !pop) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && push && !pop) begin
       assert ((write_pointer - read_pointer) != (INDEX_W + 1)'(WT_DEPTH))
         else $error("moire_bank_wt_fifo: push into a full FIFO");
     end
   end
+`endif
 
 endmodule
