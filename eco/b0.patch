@@ -1,7 +1,7 @@
 diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
 --- a/rtl/moire_lookup.sv
 +++ b/rtl/moire_lookup.sv
-@@ -1069,11 +1069,17 @@
+@@ -1081,11 +1081,17 @@
    // B0 gates this net with the three-quarters-full compare of hook_occupancy.
    (* keep *) logic hook_replay_wins;
    logic            replay_wins;
@@ -21,7 +21,7 @@ diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
      .out (replay_wins)
    );
  
-@@ -1177,7 +1183,7 @@
+@@ -1205,7 +1211,7 @@
    assign hook_replay_waiting = replay_waiting;
  
    moire_lookup_buffer u_replay_held (
@@ -30,7 +30,7 @@ diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
      .out (replay_held)
    );
  
-@@ -1253,7 +1259,9 @@
+@@ -1281,7 +1287,9 @@
      .access_read_data      (access_read_data)
    );
  
@@ -44,7 +44,7 @@ diff -ru a/rtl/moire_lookup.sv b/rtl/moire_lookup.sv
 diff -ru a/rtl/moire_lookup_replay.sv b/rtl/moire_lookup_replay.sv
 --- a/rtl/moire_lookup_replay.sv
 +++ b/rtl/moire_lookup_replay.sv
-@@ -376,8 +376,12 @@
+@@ -387,8 +387,12 @@
  
    assign hook_candidate_held = candidate_valid_q;
  

@@ -855,13 +855,25 @@ module moire_lookup
   assign store_hold  = !store_fault
                      & (!tlb_hit | s2_slot.conflict | s3_parks_in(s2_request.va[14:7]));
 
+`ifndef SYNTHESIS
+  // The registers start unknown and the core reset acts two edges after
+  // rst_n falls, so the rule is checked only once the reset has acted.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A store is held only when it closed the port at its acceptance, or when
   // it comes back from the hold register.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!((s2_slot.kind == SLOT_STORE) && store_hold) || s2_slot.guarded || s2_slot.held);
     end
   end
+`endif
 
   // store slot leaves with its store op
   assign store_leaves = (s2_slot.kind == SLOT_STORE) & !store_hold;
@@ -1113,24 +1125,38 @@ module moire_lookup
   end
 
   // requests already past the port
-  logic [2:0] new_loads;
-  logic [2:0] stores_in_flight;
-  logic       guarded_in_flight;
-  logic       space_for_loads;
-  logic       space_for_stores;
-  logic       space_after_load;
-  logic       space_after_store;
+  //
+  // The load at edge 2 takes a replay-queue entry only if it parks at this
+  // edge, and an entry retired at this edge is free after it. The park
+  // decision comes from the edge-3 compare late in the cycle, so it only
+  // selects between two counts made from registers.
+  logic [2:0]       loads_in_flight;
+  logic             s2_parks;
+  logic [ENTRY_W:0] free_after;
+  logic [2:0]       stores_in_flight;
+  logic             held_after;
+  logic             guarded_in_flight;
+  logic             space_for_loads;
+  logic             space_for_loads_s2;
+  logic             space_after_load;
+  logic             space_after_load_s2;
+  logic             space_for_stores;
+  logic             space_after_store;
+
+  assign s2_parks   = (s2_slot.kind == SLOT_LOAD) & !s2_slot.replay
+                    & !load_fault & !(tlb_hit & load_covered);
+  assign free_after = replay_free + (ENTRY_W + 1)'(retire);
+  assign held_after = hold_busy & !hold_pop;
 
   always_comb begin
-    new_loads = 3'(s0_valid & !s0_store)
-              + 3'((s1_slot.kind == SLOT_LOAD) & !s1_slot.replay)
-              + 3'((s2_slot.kind == SLOT_LOAD) & !s2_slot.replay)
-              + 3'(park_load & !s3_replay);
+    loads_in_flight = 3'(s0_valid & !s0_store)
+                    + 3'((s1_slot.kind == SLOT_LOAD) & !s1_slot.replay)
+                    + 3'(park_load & !s3_replay);
     stores_in_flight = 3'(s0_valid & s0_store)
                      + 3'((s1_slot.kind == SLOT_STORE) & !s1_slot.held)
                      + 3'((s2_slot.kind == SLOT_STORE) & !s2_slot.held)
                      + 3'((s3_action == ACT_WRITE) | (s3_action == ACT_HOLD))
-                     + 3'(hold_busy);
+                     + 3'(held_after);
     guarded_in_flight = (s0_valid & s0_store & s0_guarded)
                       | ((s1_slot.kind == SLOT_STORE) & s1_slot.guarded)
                       | ((s2_slot.kind == SLOT_STORE) & s2_slot.guarded & store_hold)
@@ -1139,14 +1165,16 @@ module moire_lookup
 
   // Space for the request that the new ready admits, and for one more when a
   // request is accepted at this edge.
-  assign space_for_loads   = replay_free >= (ENTRY_W + 1)'(new_loads + 3'd1);
-  assign space_after_load  = replay_free >= (ENTRY_W + 1)'(new_loads + 3'd2);
-  assign space_for_stores  = (WRITE_CNT_W + 1)'(write_count)
-                           + (WRITE_CNT_W + 1)'(stores_in_flight)
-                           + (WRITE_CNT_W + 1)'(1) <= (WRITE_CNT_W + 1)'(WT_DEPTH);
-  assign space_after_store = (WRITE_CNT_W + 1)'(write_count)
-                           + (WRITE_CNT_W + 1)'(stores_in_flight)
-                           + (WRITE_CNT_W + 1)'(2) <= (WRITE_CNT_W + 1)'(WT_DEPTH);
+  assign space_for_loads     = free_after >= (ENTRY_W + 1)'(loads_in_flight + 3'd1);
+  assign space_for_loads_s2  = free_after >= (ENTRY_W + 1)'(loads_in_flight + 3'd2);
+  assign space_after_load    = free_after >= (ENTRY_W + 1)'(loads_in_flight + 3'd2);
+  assign space_after_load_s2 = free_after >= (ENTRY_W + 1)'(loads_in_flight + 3'd3);
+  assign space_for_stores    = (WRITE_CNT_W + 1)'(write_count)
+                             + (WRITE_CNT_W + 1)'(stores_in_flight)
+                             + (WRITE_CNT_W + 1)'(1) <= (WRITE_CNT_W + 1)'(WT_DEPTH);
+  assign space_after_store   = (WRITE_CNT_W + 1)'(write_count)
+                             + (WRITE_CNT_W + 1)'(stores_in_flight)
+                             + (WRITE_CNT_W + 1)'(2) <= (WRITE_CNT_W + 1)'(WT_DEPTH);
 
   // internal slot claims
   //
@@ -1196,11 +1224,11 @@ module moire_lookup
   end
 
   assign ready_next = !sweeping
-                    & !hold_busy
+                    & !held_after
                     & !guarded_in_flight
                     & !claim_after_idle
                     & (slot_next != '1)
-                    & space_for_loads
+                    & (s2_parks ? space_for_loads_s2 : space_for_loads)
                     & space_for_stores;
 
   // The request being accepted arrives late in the cycle, so its own claim
@@ -1221,7 +1249,7 @@ module moire_lookup
     end else begin
       ready_q       <= ready_next;
       accept_blocks <= (accept_store & (req_partial | accept_guarded | !space_after_store))
-                     | (accept_load & !space_after_load)
+                     | (accept_load & !(s2_parks ? space_after_load_s2 : space_after_load))
                      | (req_valid & claim_after_accept);
     end
   end

@@ -242,12 +242,23 @@ module moire_lookup_replay
     wait_now = woken_now ? WOKEN : park_wait;
   end
 
+`ifndef SYNTHESIS
+  // checked once the core reset has acted
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the port only admits loads that the queue can take
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(parking_new && entry_valid[target]));
     end
   end
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
