@@ -92,6 +92,13 @@ set reset_ports [get_ports {rst_n ring_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
+# rst_n enters the data pin of the core reset synchronizer, which is an
+# endpoint of core_clk. It gets an input delay of 0 on core_clk so that the
+# bound above has a start point. The value is no budget, because the
+# synchronizer absorbs any arrival.
+set_input_delay {*}$core_outside -max 0 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+
 # -----------------------------------------------------------------------------
 # Crossings between core_clk and ring_clk
 # -----------------------------------------------------------------------------
