@@ -295,9 +295,10 @@ access part done. That state is free, and it never blocks later accesses.
 -----------
 
 ``lsu_req_ready`` is driven from a register, which every edge loads with
-the state after that edge. A request accepted at edge 0 is issued into the
-lookup pipeline in the slot of edge 1 and is never delayed afterwards, and
-the value loaded at edge 0 already holds the slots that it claims. The port
+the state after that edge, apart from the write-through term below. A
+request accepted at edge 0 is issued into the lookup pipeline in the slot of
+edge 1 and is never delayed afterwards, and the value loaded at edge 0
+already holds the slots that it claims. The port
 is closed at an edge when ``lsu_req_ready`` is low in the cycle before it,
 so that no request is accepted there. It is closed in the following cases:
 
@@ -315,7 +316,8 @@ so that no request is accepted there. It is closed in the following cases:
   edge 3, plus one,
 * while no store slot is free, or while the write-through occupancy
   (section 9.2) plus the stores in flight, plus one, exceeds 8, the depth of
-  the write-through buffer.
+  the write-through buffer. This term is taken before the edge, so a WRITE
+  header taken at an edge frees its entry for the port one edge later.
 
 In B0 a woken replay closes the port only with the replay-queue occupancy at
 three quarters of REPLAY_DEPTH or more (section 8.3).
