@@ -3039,6 +3039,7 @@ module moire_tb;
   localparam int ITEM_WAKE   = 2;
   localparam int ITEM_WINDOW = 60;    // cycles watched after the item is let through
   localparam int KEPT_LOADS  = 17;    // loads held parked while a pair of entries is woken
+  localparam int HIT_EDGES [4] = '{160, 80, 53, 40};   // 40 load hits with 1 to 4 free entries
 
   // Load hits are offered in every cycle while one item is let through: a
   // beat or a translation response shown for one edge, or the fill of a
@@ -3117,6 +3118,7 @@ module moire_tb;
     int              answer_id;
     logic [VA_W-1:0] filler;
     logic [VA_W-1:0] keeper;
+    int unsigned     edges;
 
     hot_page   = map(330, 60);
     store_page = map(331, 61);
@@ -3354,6 +3356,43 @@ module moire_tb;
                           offset, outstanding.size(), cycle - start));
         tlb_hold = 1'b0;
         hold_line(line, 1'b0);
+        settle();
+      end
+    end
+
+    // Load hits against the last free replay-queue entries. Loads parked for
+    // a held translation leave 4 to 1 entries free. The stream is timed up to
+    // the acceptance of a 41st hit, so that the last of the 40 counts with the
+    // edges closed behind it.
+    if (part_on(9)) begin
+      warm_hot(hot_page);
+      for (int free_entries = 4; free_entries >= 1; free_entries--) begin
+        untranslated = map(344 + free_entries, 2 + free_entries);
+        tlb_hold     = 1'b1;
+        for (int n = 0; n < REPLAY_DEPTH - free_entries; n++)
+          load(address(untranslated, 5), 4'b0001, 50);
+        drain();
+        wait_translations(generation, 1);
+        cycles(20);
+        status_read(status_word(REPLAY_DEPTH - free_entries, 0, 1'b0));
+
+        // Hit stream
+        record_start();
+        for (int n = 0; n <= 40; n++)
+          load(hot_lines[n % 16], 4'b1111, 100);
+        drain();
+        recording = 1'b0;
+        if (accept_log.size() < 41) begin
+          error($sformatf("load hits with %0d free replay-queue entries: %0d accepted", free_entries, accept_log.size()));
+        end else begin
+          edges = accept_log[40].when - accept_log[0].when;
+          $display("40 load hits take %0d edges with %0d of %0d replay-queue entries free", edges, free_entries, REPLAY_DEPTH);
+          if (edges != HIT_EDGES[free_entries - 1])
+            error($sformatf("40 load hits with %0d free replay-queue entries took %0d edges from cycle %0d, expected %0d",
+                            free_entries, edges, accept_log[0].when, HIT_EDGES[free_entries - 1]));
+        end
+
+        tlb_hold = 1'b0;
         settle();
       end
     end
