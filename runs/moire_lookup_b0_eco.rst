@@ -311,3 +311,35 @@ from ``issue_new`` through the replay issue into the payload macros' read
 address (run 4: -185.3 ps on 42). The sign-off of run 5 was repeated after
 the B0 netlist was synthesized and the B0 RTL copy refreshed; its verdict
 is in the pending list and the README.
+
+12. Run 6 on Lookup Run 17
+==========================
+
+Run 6 is run 5's ECO script, unchanged, on lookup run 17 (``make
+gds-lookup-b0 views-lookup-b0``), with the B0 patch taken again at the new
+line numbers of the lookup RTL (same body), so the B0 RTL carries the
+edge-2 park mend of ``lsu_req_ready``. The change cells are again 6
+(arbiter) and 10 (flag, with one flop), and the ECO's detailed route ended
+with no marker and no antenna fault. Flow figures::
+
+    a0    SS setup wns     -7.7   (FF hold +5.1)
+    final SS setup wns    -63.4   (FF hold +5.6)
+
+Sign-off (``signoff run signoff/moire_lookup_b0.toml``, own output
+folder)::
+
+    SIGNOFF OPEN moire_lookup_b0 (not signed off): 28 passed; open: slack, record
+
+Setup misses by 63.4 ps on 20 endpoints, from the miss table's
+``record_valid[0]`` through the replay issue into the payload macros' read
+address (``u_replay.g_group[0].g_column[5].u_payload.u_macro/raddr_in[0]``),
+the class of runs 4 and 5 (run 5: -25.0 ps). Frozen, equivalence, LVS,
+DRC, IR drop, gate-level runs, the bench, coverage and mutants pass.
+``record`` reads setup, hold and wire length better than the release
+record, and 22,319 synthesized cells against its 21,724.
+
+13. Not Checked (Run 6)
+=======================
+
+Why the same script costs 55.7 ps more on run 17 than on its A0 database's
+own final stage was not traced route by route.

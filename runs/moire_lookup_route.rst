@@ -547,3 +547,64 @@ run.
 
 The request-register path was not traced against run 15's; the same RTL
 class met timing on the previous machine.
+
+19. Run 17: Edge-2 Park in the Port Ready
+=========================================
+
+Run 17 is the lookup of the RTL whose ``lsu_req_ready`` counts the load at
+edge 2 against the replay queue only when it parks at the edge being loaded,
+counts an entry retired at that edge as free and a held store popped at that
+edge as gone (Moire-L1D Interface, section 4.1). Its assertions wait for the
+core reset to act (simulation only). Built by ``make THREADS=6`` from an
+empty build folder.
+
+=========================  ====================  ====================
+Stage                      Setup (SS)            Hold (FF)
+=========================  ====================  ====================
+Tree                       -15.4 ps              -1.8 ps
+Global route, repaired     -2.5 ps               +5.5 ps
+Routed                     -34.9 ps              +0.3 ps
+ECO, estimate              -3.5 ps               +5.6 ps
+Final                      -11.3 ps              +5.6 ps
+=========================  ====================  ====================
+
+The detailed route (six threads, 16 min 53 s) stopped at its ten iterations
+with one marker, which the ECO stage's route removed; no antenna fault.
+
+The park decision at edge 3 only selects between two counts made from
+registers, so the specification's fixed one-cycle step does not reach the
+ready register through an adder. Timed on the final database with its
+extracted parasitics at SS (OpenROAD ``report_checks``, no OCV derate),
+from the edge-2 TLB and tag word registers::
+
+    s2_tlb_word[226] to ready_q        slack  +257.3 ps
+    s2_tag_word[20]  to accept_blocks  slack  +292.9 ps
+
+The worst path into ``ready_q`` from any register starts at the miss
+table's ``record_valid[0]`` and passes the replay issue (+47.6 ps).
+
+Sign-off (``signoff run signoff/moire_lookup.toml``, own output folder)::
+
+    SIGNOFF OPEN moire_lookup (not signed off): 27 passed; open: slack, record
+
+=====================  ====================  ====================
+Figure                 Run 16                Run 17
+=====================  ====================  ====================
+Setup (SS)             -23.0 ps, 8 ends      -10.6 ps, 15 ends
+Hold, func and shift   passes                passes (+5.6 ps)
+Wire length            2.111e5 um            2.097e5 um
+Synthesized cells      not recorded          22,171
+=====================  ====================  ====================
+
+Setup misses on ``l2tlb_req_ready`` into the load enable of the L2 TLB
+request register (``u_xlat.l2tlb_req_vpn``), the path of run 16. Clocks,
+slew, IR drop, DRC, LVS, equivalence, gate-level runs, the bench (with part
+9 of ``port_slots``), coverage and mutants pass. ``record`` reads hold and
+wire length better than the release record.
+
+20. Not Checked (Run 17)
+========================
+
+The edge-2 path was timed with OpenROAD on the flow's libraries, not
+under the sign-off's 5% OCV; the sign-off's own setup check covers it
+among all paths and does not list it.
