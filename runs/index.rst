@@ -65,6 +65,9 @@ moire_bank       17a  final        -22.8      -36        -19.0     0            
 moire_bank       18   cts          +12.5      0          +5.1      n/a              n/a    260.55 x 108.27
 moire_bank       18   groute       +14.2      0          -7.2      0                n/a    260.55 x 108.27
 moire_bank       18   final        -33.3      -112       -8.9      0                0      260.55 x 108.27
+moire_bank       19   cts          +4.9       0          +6.7      n/a              n/a    260.55 x 108.27
+moire_bank       19   groute       +11.3      0          +0.4      0                n/a    260.55 x 108.27
+moire_bank       19   final        -81.8      -162       -4.9      0                0      260.55 x 108.27
 moire_lookup     1    placed       -87.7      -2,523     +22.3     0.10             n/a    see record
 moire_lookup     2    placed       -161.1     -347       +12.4     0.10             n/a    see record
 moire_lookup     3    placed       -159.6     -258       +12.3     0.10             n/a    see record
@@ -95,6 +98,9 @@ moire_lookup     15   final        -0.2       -0.5       +0.6      0            
 moire_lookup     16   cts          -12.8      -22        -3.9      n/a              n/a    51.138 x 226.53
 moire_lookup     16   groute       +3.0       0          +5.7      0                n/a    51.138 x 226.53
 moire_lookup     16   final        -21.2      -47        +2.3      0                0      51.138 x 226.53
+moire_lookup     17   cts          -15.4      -71        -1.8      n/a              n/a    51.138 x 226.53
+moire_lookup     17   groute       -2.5       -3         +5.5      0                n/a    51.138 x 226.53
+moire_lookup     17   final        -11.3      -98        +5.6      0                0      51.138 x 226.53
 moire_l1d        1    placed       n/a        n/a        n/a       20,000           n/a    594.54 x 297.27
 moire_l1d        2    placed       -710.5     -11,613    +12.3     20,000           n/a    591.84 x 295.92
 moire_l1d        3    placed       -476.3     -5,788     +12.2     20,000           n/a    591.84 x 295.92
@@ -148,9 +154,13 @@ moire_l1d        26   final        -18.6      -117       -19.5     0            
 moire_l1d        27   cts          -28.5      -471       +9.0      n/a              n/a    591.84 x 295.92
 moire_l1d        27   groute       -13.4      -21        +14.7     0                n/a    591.84 x 295.92
 moire_l1d        27   final        -53.5      -714       -21.9     0                0      591.84 x 295.92
+moire_l1d        28   cts          -25.4      -356       -11.6     n/a              n/a    591.84 x 295.92
+moire_l1d        28   groute       -38.0      -784       +15.0     0                n/a    591.84 x 295.92
+moire_l1d        28   final        -41.0      -304       -24.8     0                0      591.84 x 295.92
 moire_lookup_b0  3    final        -217.3     -6,724     -33.3     n/a              0      51.138 x 226.53
 moire_lookup_b0  4    final        -185.3     -5,352     +0.5      n/a              0      51.138 x 226.53
 moire_lookup_b0  5    final        -25.0      -143       +2.3      n/a              0      51.138 x 226.53
+moire_lookup_b0  6    final        -63.4      -384       +5.6      n/a              0      51.138 x 226.53
 moire_l1d_b0     24   final        -188.2     -8,731     -41.6     n/a              0      591.84 x 295.92
 moire_l1d_b0     25   final        -85.7      -2,942     -41.9     n/a              0      591.84 x 295.92
 moire_l1d_b0     26   final        -18.3      -113       -19.5     n/a              0      591.84 x 295.92

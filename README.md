@@ -11,77 +11,45 @@ copies of the hardened data-bank partition `moire_bank` (eight
 fakeram_256x128 each), the hardened lookup partition `moire_lookup` (14
 macros) and the top `moire_l1d`, 46 macros in all.
 
-The design is **not signed off**. Release 1.0 is commit 60e14f9: one `make
-signoff` from a clean checkout of it built every level of A0 and B0 to GDS
-(bank run 13, lookup run 12, top run 24, B0 ECO run 3) and ran `signoff`
-whole on each, with the project's own checks, and recorded its figures in
-`runs/signoff.csv`. No level gives SIGNOFF PASS, and every miss is listed in
-`signoff/pending` with its figure. The RTL was frozen at commit efe5767, and
-three reviewed changes followed: a command stage at each bank's boundary
-(design review I5), the write source sent a cycle ahead from the lookup's
-edge-2 registers (I6), and two more B0 hooks in the replay queue (I7).
+The design is **not signed off**. Every level was built by `make
+THREADS=6` from the committed files into an empty build folder (bank run
+19, lookup run 17, top run 28, B0 ECO run 6 and the B0 top on run 28), so
+a clean checkout gives these layouts. `signoff` then ran whole on each
+level in its own output folder, with the project's own checks (`make
+own-checks FINAL=1`, `make b0-xor`, `make spare-placement`); this was not
+one clean-checkout `make signoff`. No level gives SIGNOFF PASS, and every
+miss stands in `signoff/pending` with its figure:
 
-In the release run the lookup misses setup by 21 ps and hold by 34 ps at
-FF. The bank misses setup by 15 ps and hold by 38 ps at FF, and its spare
-flops, which hang on the few ungated clock leaves, see 770 ps of clock slew;
-its routing, DRC and LVS are clean. The top misses setup by 188 ps and hold
-by 42 ps at FF, and 369 of its nets jog on M8, with 45 M8 spacing markers.
+- bank run 19: setup -81.8 ps (`read_way[5]` into a macro's write data,
+  +14.3 ps at global route), hold -4.9 ps at FF, port skew 62.8 ps against
+  55.6 ps, static drop 1.958% on VSS, clock slew 83.5 ps at spare flops and
+  47 slew pins; DRC, LVS, the bench, mutants and gate-level runs pass.
+- lookup run 17: setup -10.6 ps on `l2tlb_req_ready` into the L2 TLB
+  request register; every other group passes.
+- B0 lookup (ECO run 6 on lookup run 17): setup -63.4 ps through the replay
+  issue into the payload macros' read address; frozen, equivalence, LVS,
+  DRC and IR drop pass.
+- top run 28: setup -41.2 ps (`l2tlb_req_ready` into the lookup, whose
+  budgets leave no room for the top's wire), hold -24.8 ps at FF (bank 2's
+  `wt_data` into the NoC request stage), 142 slew pins, 573 nets that jog
+  on M8 with 49 M8.S.5 and 4 M8.S.4 spacing markers at them and none
+  elsewhere, and `levels`, which needs the partitions to pass. Port skew,
+  gate-level runs, IR drop, LVS, equivalence, the bench and coverage pass.
+  The B0 top reads the same figures.
+- own checks: flat timing (setup -81.8 ps, the bank's path; hold -27.7 ps
+  at FF; `miss_ready` arrives at 307.8 ps against its 180 ps budget) and
+  the top's spare reach (118.0 um) fail; the rest pass.
 
-After the release, the flow changed in two steps (the records name each
-run). First (commit ef30f99): spare flops keep the tree builder's leaf unless
-a working leaf lies within 20 um, each partition's views carry its mean
-register clock arrival, which the top balances against, and the top splits
-its clock gates' scan-enable nets and repairs slew and hold again on its
-legalized placement. Second (commit 070645d): the partitions' minimum port
-budgets were read again from flat timing of top run 25, the shift mode keeps
-the functional minima, and every global route gives the tenth of the nets
-with the worst slack their layers by resistance and routes them first.
-
-The RTL then changed at its ports (commits 1da77f2 to fc64de2, Moire-L1D
-Interface, sections 3 and 4.1). The core reset is synchronized for its
-assertion too, so every handshake output is a register that resets at the
-same edge as the logic behind it, and a transfer at that edge is counted on
-both sides. Only a power-on reset, both resets held together for at least
-80 cycles, clears the generation counts, so a short overlap of the two
-resets in traffic no longer loses them. `lsu_req_ready` closes for exactly
-the slots that fill beats, translation responses, woken replays and guarded
-stores take, and the last replay-queue and write-through entries can be
-used. The four-state check of both steppings runs in `make signoff`. B0
-carries the same repair, with one more pin moved by its ECO. Every level
-was then rebuilt by `make` on a replaced machine and signed off level by
-level in the working build (not a clean-checkout `make signoff`):
-
-- bank run 18: setup -27.8 ps at the fill-buffer clock-gate enables and
-  -33.0 ps at one output, hold -8.9 ps at FF, clock slew 139.2 ps at the
-  spare flops of a chained leaf and 59 slew pins (worst 373.3 ps) stay
-  open; static drop, DRC, LVS, the bench, mutants and gate-level runs pass.
-  The bank's inputs are run 16's, whose setup was -1.6 ps; the two machines
-  part at the first global route.
-- lookup run 16: setup -23.0 ps on `l2tlb_req_ready` into the L2 TLB request
-  register; every other group passes but `record`, whose figures are
-  better than the release record's.
-- B0 lookup (ECO run 5 on lookup run 16): setup -25.0 ps (ECO run 4:
-  -185.3 ps); frozen, equivalence, LVS, DRC and IR drop pass.
-- top run 27 on bank run 18 and lookup run 16: setup -53.5 ps
-  (`l2tlb_req_ready` into the lookup, whose budgets leave no room for the
-  top's wire), hold -21.9 ps at FF, 124 slew pins, port skew 65.8 ps
-  against 55.6 ps, 554 nets jog on M8 (run 26: 616) with 51 M8.S.5 and 5 M8.S.4 spacing
-  markers at them (run 26: 41 and 3), none elsewhere; IR drop,
-  LVS, equivalence, the bench and coverage pass. Gate-level runs fail from
-  a random start on the bank's write-through buffer assertion, which fires
-  before the synchronized core reset reaches the bank; its repair is in the
-  bank's RTL and needs another bank run. Flat timing reads -52.8 ps of
-  setup and -19.2 ps of hold; the spare report fails on reach (118.2 um).
-  The B0 top on run 27 reads A0's figures. A `make` rebuild from the
-  committed files gives a top of the same logic but another layout
-  (`runs/moire_l1d_route.rst`, section 20).
+Release 1.0 is commit 60e14f9, whose `make signoff` from a clean checkout
+recorded the figures in `runs/signoff.csv` that the `record` group compares
+against.
 
 B0, the metal-only stepping, is a script on the routed A0 lookup (16 placed
 spares and one moved buffer input, no cell added, moved or resized,
 front-end layers XOR clean). It is equivalent to the B0 RTL and passes its
 testbench, coverage and mutants.
 
-![Routed top level, top run 27 on bank run 18 and lookup run 16](runs/moire_l1d_final.png)
+![Routed top level, top run 28 on bank run 19 and lookup run 17](runs/moire_l1d_final.png)
 
 ## Targets and results
 
@@ -93,18 +61,18 @@ on the typical-only SRAM models (derated 10%), so they are estimates.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS (placed, goal within 5%) | -56 ps at placement | bank -20.7 ps, lookup -4.6 ps, top +33.8 ps (-3.1 ps on global-route wires) | bank run 7, lookup run 9, top run 13 |
-| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -21.1 ps, hold -33.9 ps; bank -15.2 ps, hold -38.0 ps; top -188.2 ps, hold -41.6 ps; flat timing -195.8 ps, hold -64.3 ps | release run: lookup run 12, bank run 13, top run 24 (commit 60e14f9) |
+| Core clock, setup and hold after routing (`signoff`, SS setup, FF hold) | 1111 ps, 30 ps / 8 ps uncertainty | lookup -10.6 ps, hold +5.6 ps; bank -81.8 ps, hold -4.9 ps; top -41.2 ps, hold -24.8 ps; B0 lookup -63.4 ps, hold +5.6 ps; flat timing -81.8 ps, hold -27.7 ps | lookup run 17, bank run 19, top run 28, B0 ECO run 6 |
 | Throughput, sustained load hits | at least 990 lines per 1,000 cycles | 1000 | testbench `workload` |
 | Load-hit latency | at most 8 cycles | 8 | testbench `workload` |
 | Store rate against a stalling NoC | not given | 897 lines per 1,000 cycles | testbench `wt_stall` |
 | Outline | 2:1 | 591.84 x 295.92 um | top run 13 |
 | Channels between partitions | at most 10 um | 8.63, 8.65 and 9.43 um | `make utilization-report` |
 | Partition utilization at start | 56% | bank 56.1%, lookup 56.0% | bank run 4, lookup run 6 |
-| SLVT share | at most 25% of cells | bank 17.96%, lookup 9.73% (final); top 9.36% (final) | release run (commit 60e14f9) |
-| Spare cells | at least 2% of cell area, within 25 um | lookup 2.28%, farthest cell 11.3 um; bank 2.38%, 19.4 um (final); top 1.895%, 119.4 um (fails), 75 of 132 flops on working leaves | release run (commit 60e14f9) |
-| Static IR drop | 1.5% per level | lookup 1.07%; bank 1.85% on VSS (fails); top 1.42% | release run (commit 60e14f9) |
-| DRC and LVS | no error beyond a stock block's | lookup and bank pass; top: LVS passes, 45 M8 spacing markers at 369 nets that jog on M8 (1,031 um) | release run (commit 60e14f9) |
-| B0 change | under 30 gates a change from placed spares, nothing added, moved or remastered, front-end layers XOR clean | 6 and 10 cells (with one flop), frozen passes (0 added, moved, resized, removed); equivalent to the B0 RTL; 14 front-end and local-interconnect layers XOR clean | B0 ECO run 3 (commit 60e14f9) |
+| SLVT share | at most 25% of cells | bank 18.98%, lookup 10.01%, top 10.70% (final) | bank run 19, lookup run 17, top run 28 |
+| Spare cells | at least 2% of cell area, within 25 um | lookup 2.283%, farthest cell 11.7 um; bank 2.342%, 18.3 um; top 2.285%, 118.0 um (fails) (final) | bank run 19, lookup run 17, top run 28 |
+| Static IR drop | 1.5% per level | lookup 1.20%; bank 1.958% on VSS (fails); top 1.42% | bank run 19, lookup run 17, top run 28 |
+| DRC and LVS | no error beyond a stock block's | lookup, B0 lookup and bank pass; top: LVS passes, 49 M8.S.5 and 4 M8.S.4 spacing markers at 573 nets that jog on M8 | bank run 19, lookup run 17, top run 28, B0 ECO run 6 |
+| B0 change | under 30 gates a change from placed spares, nothing added, moved or remastered, front-end layers XOR clean | 6 and 10 cells (with one flop), frozen passes; equivalent to the B0 RTL; 14 front-end and local-interconnect layers XOR clean (`runs/b0_xor.txt`) | B0 ECO run 6 |
 
 Cell counts at the first synthesis, against the specification's estimates:
 bank 27,349 logic cells (20,000), lookup 19,809 at a replay depth of 24
@@ -116,66 +84,45 @@ bank 27,349 logic cells (20,000), lookup 19,809 at a replay depth of 24
 Closed:
 - Specification, interface and design review (`doc/`), with the findings of
   the two Murphi protocol models (`models/`, `make model`).
-- RTL of every level at full size. After the freeze at efe5767 three
-  reviewed changes followed (design review I5, I6 and I7), and then the
-  reset and port-slot repairs of commits 1da77f2 to fc64de2. The
-  self-checking top-level testbench of twelve runs (`reset_overlap` and
-  `port_slots` among them) passes on the RTL of A0 and B0, with a probe
-  build that adds checks inside the lookup (`tb/probes.sh`). Mutants and
-  coverage pass at every level. The four-state check of both steppings
-  (`make xcheck`, `make xcheck-moire_lookup_b0`) passes and runs among the
-  own checks of `make signoff`.
+- RTL of every level at full size, and the self-checking top-level
+  testbench of twelve runs, which passes on the RTL of A0 and B0, with a
+  probe build that adds checks inside the lookup (`tb/probes.sh`). The
+  four-state check of both steppings (`make xcheck`, `make
+  xcheck-moire_lookup_b0`) passes and runs among the own checks.
 - B0: the specification (interface, sections 7.2 and 8.3), the RTL patch in
   `eco/`, the testbench under `MOIRE_B0`, the spare-cell ECO on the routed A0
   lookup, its frozen, equivalence, XOR and spare-placement checks, and the
   hand-off of both steppings (`make handoff`, the Integration Notes).
-- Bank run 13 routes, passes DRC and LVS, and its port skew passes
-  (`runs/moire_bank_route.rst`, section 16).
+- Own checks that pass on the current runs: scan shift through every chain
+  of every level, clock trees, SLVT share, utilization, the B0 hooks, the
+  four-state runs, the B0 layer XOR and the spare listing of every level.
 
-Open in the release run of commit 60e14f9, with its figures (`signoff/pending`
-holds every open item with the figure of the latest run of its level, listed
-above):
-- Lookup run 12 (`runs/moire_lookup_route.rst`, section 12): setup
-  -21.1 ps on `l2tlb_req_ready` (its ECO estimated -0.3 ps), hold -33.9 ps
-  at FF on `req_partial`, whose budget window leaves no room for delay.
-- Bank run 13: setup -15.2 ps (`rst_n` into the lane registers), output
-  setup -4.9 ps, hold -38.0 ps at FF (source registers into the macros'
-  write data) and in shift (`fill_data`, kept at its functional minimum in
-  repair); 85 spare flops hang on the few ungated leaves, so 32 of them miss
-  the minimum pulse width and the clock slew reads 768.5 ps; static drop
-  1.85% on VSS; one capacitance pin.
-- Top run 24 (`runs/moire_l1d_route.rst`, section 14): setup -188.2 ps (bank
-  `wt_data` into the NoC request stage through weak hold cells on long
-  nets), hold -41.6 ps at FF, 488 slew pins at the copied clock gates' scan
-  enables, six capacitance pins, port skew 67.1 ps at the LSU stage, 369
-  nets on M8 with 45 M8 spacing markers, and the `levels` item, which needs
-  the partitions to pass.
-- B0 ECO run 3: setup -217.3 ps where the candidate gate (design review I7)
-  puts the replay issue in front of the payload macros' read address.
-- Flat timing of the release run (`make flat-timing FINAL=1`): setup
-  -195.8 ps at SS, hold -64.3 ps at FF in func and -38.6 ps in shift; the
-  write-through ready loop arrives at 568.5 and 592.8 ps on banks 0 and 2
-  against its 560 ps budget.
-- The own spare report of the top (run 24): 1.895% of cell area, the
-  farthest logic cell 119.4 um from a group, 75 of 132 spare flops on leaves
-  of working registers. Every other own check of the release run passes:
-  scan shift through every chain of every level, clock trees, SLVT share
-  (bank 17.96%, lookup 9.73%, top 9.36%), utilization, the B0 hooks, the B0
-  layer XOR (`runs/b0_xor.txt`) and the spare listing of every level.
-- The mutant check passes its bars at every level, and six mutants survive
-  it on the bench of commit fc64de2, which no test answers yet. At the top:
-  the ring node's `ack_core` clear stuck at 1 (`moire_lookup_ring.sv`, line
-  141), which shows only as the error bit of a STATUS read cut by a core
-  reset of one to three cycles, where the bench allows either answer; the
-  replay payload's write clock inverted, which writes a free entry half a
-  cycle early with the same register data; and `pending_left` stuck at 1 in
-  one branch of the slot claim (`moire_lookup.sv`, line 1192), which moved
-  no edge of `lsu_req_ready` in the three cases tried. In the bank: a
+Open (figures above and in `signoff/pending`):
+- Setup of the bank, the lookup, the B0 lookup and the top, hold at FF of
+  the bank and the top, the bank's port skew, clock slew and static drop,
+  slew pins of the bank and the top, and the top's M8 jogs with their
+  spacing markers.
+- Flat timing, with the `miss_ready` loop over its budget, and the top's
+  spare reach.
+- Mutants: the mutant check passes its bars at every level, and six
+  mutants survive it, which no test answers yet. At the top: the ring
+  node's `ack_core` clear stuck at 1 (`moire_lookup_ring.sv`, line 141),
+  which shows only as the error bit of a STATUS read cut by a core reset of
+  one to three cycles, where the bench allows either answer; the replay
+  payload's write clock inverted, which writes a free entry half a cycle
+  early with the same register data; and `pending_left` stuck at 1 in one
+  branch of the slot claim (`moire_lookup.sv`, line 1220), which moved no
+  edge of `lsu_req_ready` in the three cases tried. In the bank: a
   write-through buffer clock gate's clock inverted and `source_hold` stuck
   at 0 (`moire_bank.sv`, line 242), both argued from the RTL to leave the
   ports unchanged. In the B0 lookup: one bit of the woken-entry count
   (`moire_lookup_replay.sv`, line 145), which would show with the LSU idle
   while two loads wake.
+
+Kept outside the build chain: the top's ECO stage (`make eco-top`,
+`flow/top/eco.tcl`) and the bank's (`make eco-bank`), which the current
+layouts do not use. They run as committed at afd05a9 (top run 26e) and
+2e8d8de (bank run 13 trial), where their records are.
 
 ## Building
 
