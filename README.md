@@ -35,7 +35,7 @@ miss stands in `signoff/pending` with its figure:
   on M8 with 49 M8.S.5 and 4 M8.S.4 spacing markers at them and none
   elsewhere, and `levels`, which needs the partitions to pass. Port skew,
   gate-level runs, IR drop, LVS, equivalence, the bench and coverage pass.
-  The B0 top reads the same figures.
+  The B0 top reads A0's figures (setup -40.4 ps).
 - own checks: flat timing (setup -81.8 ps, the bank's path; hold -27.7 ps
   at FF; `miss_ready` arrives at 307.8 ps against its 180 ps budget) and
   the top's spare reach (118.0 um) fail; the rest pass.
@@ -104,7 +104,7 @@ Open (figures above and in `signoff/pending`):
   spacing markers.
 - Flat timing, with the `miss_ready` loop over its budget, and the top's
   spare reach.
-- Mutants: the mutant check passes its bars at every level, and six
+- Mutants: the mutant check passes its bars at every level, and seven
   mutants survive it, which no test answers yet. At the top: the ring
   node's `ack_core` clear stuck at 1 (`moire_lookup_ring.sv`, line 141),
   which shows only as the error bit of a STATUS read cut by a core reset of
@@ -115,9 +115,10 @@ Open (figures above and in `signoff/pending`):
   edge of `lsu_req_ready` in the three cases tried. In the bank: a
   write-through buffer clock gate's clock inverted and `source_hold` stuck
   at 0 (`moire_bank.sv`, line 242), both argued from the RTL to leave the
-  ports unchanged. In the B0 lookup: one bit of the woken-entry count
-  (`moire_lookup_replay.sv`, line 145), which would show with the LSU idle
-  while two loads wake.
+  ports unchanged. In the B0 lookup and the B0 top: one term of the
+  woken-entry count (`moire_lookup_replay.sv`, line 145 at the lookup,
+  line 144 at the top), which would show with the LSU idle while two loads
+  wake.
 
 Kept outside the build chain: the top's ECO stage (`make eco-top`,
 `flow/top/eco.tcl`) and the bank's (`make eco-bank`), which the current
