@@ -278,10 +278,13 @@ Ports                                    Clock       Input max   Output max   Mi
 ``scan_in``, ``scan_out`` bits 2 and 5   ring_clk    4 ns        4 ns         0
 other ``scan_in``, ``scan_out`` bits     core_clk    100 ps      100 ps       0
 ``ring_in_``, ``ring_out_``              ring_clk    4 ns        4 ns         0
-``rst_n``, ``ring_rst_n``                none        1000 ps     -            no hold
+``rst_n``                                core_clk    1000 ps     -            no hold
+``ring_rst_n``                           none        1000 ps     -            no hold
 =======================================  ==========  ==========  ===========  ============
 
-The reset bound ignores clock latency. In the shift mode every port of both
+The reset bound ignores clock latency. ``rst_n`` enters the data pin of the
+core reset synchronizer, so it carries an input delay of 0 on ``core_clk``
+to give the bound a start point. In the shift mode every port of both
 clocks has 4 ns each way. The SDCs take a ``BUFx4_ASAP7_75t_R`` to drive every
 input and 10 fF to load every output, and no transition in the design may
 exceed 320 ps. A minimum of 0 asks an input to stay until the reference edge
